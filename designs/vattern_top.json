@@ -1,0 +1,30 @@
+{
+  "top": "vattern_top",
+  "files": [
+    "rtl/sram_256x64.v", "rtl/sram_512x64.v", "rtl/clock_gate.v", "rtl/sync_2ff.v", "rtl/reset_sync.v",
+    "rtl/vattern_lane.v",
+    "rtl/vattern_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.316, "target_ns": 8.316},
+    {"port": "pclk", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "vattern_tb",
+    "files": ["tb/vattern_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/vattern_model.py",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/vattern_top_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

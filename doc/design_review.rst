@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan of Vattern-DSP was reviewed against the requirements before design
+work started, by working concrete cases through it. The table keeps each fault
+that was shown, its severity, the fix that the specification now carries, and
+the bench run or flow run that covers it. Bench runs are named by their
+``+test=`` argument. A second reading of the plan later added the cases R1 to R3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A pipeline depth of 16 or 17 cycles is not a multiple of three. Channel 2
+       then leaves in phase 0 of a later crossing, ``eng_sof`` marks the wrong
+       word, and a strobe-stepped write pointer splits one crossing over two
+       buffer addresses. An early strobe re-locked the east end while data was
+       in flight.
+     - serious
+     - Depth of 18 cycles, stages added in threes. The strobe and valid bits
+       travel with the energies and step ``eng_sof``, ``eng_valid`` and the
+       write pointer.
+     - ``workload`` (latency of all 12 channels), ``strobe`` (faults in
+       mid-stream, every crossing checked)
+   * - S2
+     - Settings kept in ``pclk`` and copied to ``clk`` diverge when one reset
+       acts alone. A short ``presetn`` during a coefficient read let a stale
+       acknowledge end the next access. A write during ``rst_n`` was accepted.
+     - serious
+     - One copy of every setting, in ``clk``, reached by a four-phase
+       handshake. ``PSLVERR`` without a request while ``clk`` is in reset. Each
+       reset clears both sides of the handshake. Minimum reset lengths derived
+       in the specification.
+     - ``reset_clk``, ``reset_apb``, ``reset_both``
+   * - S3
+     - Scan shift through the reset synchronizers reset the domain and emptied
+       the chains. SRAM controls driven from scanned flops accessed the
+       memories during shift and overwrote coefficients.
+     - serious
+     - ``reset_sync`` passes its pin through while ``test_mode`` is 1. The SRAM
+       wrappers hold ``A_MEN`` low while ``scan_en`` is 1.
+     - Scan shift simulation through every chain (not run yet, scan is
+       stitched in the layout stage)
+   * - S4
+     - Accepts on consecutive crossings outrun a four-word frame, and the plan
+       had no defined overflow.
+     - serious
+     - Derandomizer of 16 entries with event and bunch numbers, words read
+       when the frame is sent, drops counted and flagged.
+     - ``readout``
+   * - S5
+     - Reading all three buffer SRAMs at once met a write. A latency below the
+       pipeline depth read a word 512 crossings old. Accepts just after a reset
+       or run start read crossings never written, and a frame held too long
+       read an overwritten crossing.
+     - serious
+     - SRAM ``j`` read only in a phase in which it is not written.
+       ``L0_LATENCY`` from 6 to 517, other values refused. Flags for
+       overwritten and invalid targets.
+     - ``latency_range``, ``readout``
+   * - S6
+     - The run flag reaches lane 3 several cycles after a command from the
+       east, so a write could reach a lane that still reads its SRAMs, and a
+       read-back while running had no SRAM cycle and no end.
+     - serious
+     - Commands accepted only after ``RUN`` has been 0 for 16 cycles, refused
+       with ``PSLVERR`` otherwise. An access ends with the lane's answer, so
+       ``RUN`` never meets a command in flight. Lanes answer in a fixed time.
+     - ``coef`` (a command in every cycle around a run change), RTL assertion
+       that no lane SRAM is written with its run flag set
+   * - S7
+     - The 784 um wide latency SRAMs stacked unturned forced an 830 um east
+       region, and the top reached only about 38% utilization within a 3:1
+       outline.
+     - serious
+     - The three 512x64 SRAMs are turned a quarter turn and placed side by
+       side in an east region of about 700 um, with a macro grid of Metal5
+       straps along their turned supply pins.
+     - Top floorplan run (utilization and aspect figures in runs/)
+   * - S8
+     - Hold was checked at the fast corner only. An SRAM address hold repaired
+       there failed at the slow corner by 50 ps, because SRAM hold grows faster
+       than delay-cell delay.
+     - serious
+     - Setup and hold repaired and met at both corners.
+     - Not run yet (needs the routed levels)
+   * - M1
+     - The tie-off sentence would have grounded the energy inputs of lanes 1
+       to 3.
+     - minor
+     - Tie-offs listed one by one in the interface document.
+     - ``workload`` (energies of all four lanes)
+   * - M2
+     - The FIR history and recurrence kept the last run's values, so the first
+       crossings of a run differed from a model that starts at zero.
+     - minor
+     - Both are held at zero while the run bit is 0, and ``eng_valid`` waits
+       for a full history.
+     - ``run``
+   * - M3
+     - The first strobe after reset counted as an error.
+     - minor
+     - It locks the counter without counting.
+     - ``strobe``
+   * - M4
+     - The platform's 40 um halo does not fit the 50 um band or the 23 um side
+       gaps in the lane.
+     - minor
+     - Halos are set by the floorplan script.
+     - Lane floorplan run and the floorplan check
+   * - R1
+     - Strobes at cycles 0, 3, 6 and 8 re-lock the counter. With the run flag
+       still high, the slot 0 sample of cycle 8 meets the recurrence result of
+       slot 2, and wrong energies stay marked valid.
+     - serious
+     - The crossing that begins with a strobe error carries run bit 0, so the
+       lanes clear their histories, ``eng_valid`` waits for the refill, and
+       older buffer targets are flagged invalid.
+     - ``strobe``
+   * - R2
+     - ``presetn`` during an APB write cleared the held address and data while
+       the ``clk`` side was taking them, which could leave a setting with
+       neither its old nor its new value.
+     - serious
+     - Address, direction and write data are held in ``pclk`` flops without
+       reset, loaded only when a request starts. Both edges of each reset are
+       synchronized into the other domain.
+     - ``reset_apb`` (reset in each cycle of a write handshake)
+   * - R3
+     - ``rst_n`` in mid-run asserted the SRAM address and enable registers
+       between clock edges while ``A_MEN`` was high, which can damage stored
+       words.
+     - serious
+     - Registers on SRAM pins have no asynchronous reset, and the enables are
+       cleared through D from a reset synchronized on both edges.
+     - ``reset_clk`` (coefficients read back after a reset in mid-run)

@@ -1,0 +1,450 @@
+Vattern-DSP specification
+=========================
+
+Vattern-DSP turns the 12 ADC channels of one tile-calorimeter readout ASIC into
+one energy per channel and bunch crossing. It runs on the 120.24 MHz main clock
+``clk``, three cycles per 40.08 MHz crossing, in IHP SG13G2. Four instances of
+one hardened lane partition (``vattern_lane``) each serve three channels, one
+channel-sample per cycle. The top level (``vattern_top``) holds input capture and
+crossing alignment, the latency buffer, the output framer, the readout and the
+APB register file.
+
+Ports and registers are specified in the interface document. This document
+gives the data flow, the arithmetic, the timing of the pipeline, the floorplan,
+clocking, modes and resets.
+
+Channels, slots and phases
+--------------------------
+
+Channel ``c`` (0 to 11) belongs to lane ``p = c / 3`` at slot ``j = c mod 3``.
+A crossing lasts three cycles, called phases 0, 1 and 2. Phase 0 is the cycle
+in which the registered crossing strobe is high. Slot ``j`` is captured,
+processed and sent in phase ``j``. Every channel therefore passes through the
+same number of registers, and its latency is identical by construction.
+
+The ADC interface holds the 12 samples of one crossing for three cycles, from
+the cycle after ``ttc_strobe`` is high at the pin. The same cycle carries
+``ttc_l0a``, ``ttc_bcr`` and ``ttc_ecr`` for that crossing. All ``ttc_*`` inputs
+are registered at the pins, so the block sees them one cycle later, together
+with phase 0.
+
+Data flow
+---------
+
+The pipeline is described in cycles after the west input register, which is
+the latency reference. Each step below is one register, or the clock edge of
+an SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Where
+     - Step
+   * - 0
+     - top, west strip
+     - West input register. Channel ``c`` is loaded at phase ``c mod 3``.
+   * - ``p``
+     - lanes 0 to ``p-1``
+     - Sample hops, one register in each lane passed
+   * - 1
+     - lane ``p``
+     - Lane input register (all four sample slots, strobe and run flag)
+   * - 2
+     - lane
+     - SRAM address register ``{slot, gain, phase_bin}``
+   * - 3
+     - lane
+     - SRAM read (clock edge of the three SRAMs)
+   * - 4
+     - lane
+     - Read data registers at the SRAM pins
+   * - 5
+     - lane
+     - Pedestal subtraction
+   * - 6
+     - lane
+     - Gain scaling
+   * - 7 to 10
+     - lane
+     - FIR: products, two adder stages, rounding and saturation
+   * - 11 to 13
+     - lane
+     - Unfolding: products, difference, saturation (the recurrence register)
+   * - 14
+     - lane
+     - Lane output register (energy slot 0)
+   * - ``3-p``
+     - lanes ``p+1`` to 3
+     - Energy hops, one register in each lane passed
+   * - 1
+     - top, east region
+     - East output register (``eng_data``)
+
+The total is ``p + 14 + (3 - p) + 1 = 18`` cycles for every channel. It is a
+multiple of three, so word ``j`` leaves in the phase in which its channels were
+captured. The limit is 27 cycles. Stages added later for long paths must come
+in threes.
+
+Input capture and crossing alignment
+------------------------------------
+
+The west strip holds the strobe register, the phase counter, the strobe
+checker, the bunch counter and the west input register.
+
+* The phase counter runs freely from reset. In the cycle in which the
+  registered strobe is high the phase is 0. Otherwise it is the count of cycles
+  since phase 0, wrapping from 2 to 0.
+* The first strobe after reset locks the counter and is not counted as an
+  error. Every later strobe that does not come exactly three cycles after the
+  previous strobe is counted in ``STROBE_ERRORS`` (saturating at 65535) and
+  re-locks the counter. Crossings already in flight keep the phase marker that
+  they were captured with.
+* The west input register holds four 39-bit sample groups, one per lane. Group
+  ``p`` contains three 13-bit fields ``{gain, sample[11:0]}``. Field ``j`` of
+  group ``p`` is channel ``3p + j`` and is loaded in phase ``j``. The other
+  fields hold.
+* A strobe bit and a run bit travel with the groups. The strobe bit is 1 in the
+  cycle after field 0 was loaded. The run bit is sampled from ``CONTROL.RUN``
+  in phase 0 and held for the crossing. In the crossing that begins with a
+  strobe error the run bit is 0, so the lanes clear their history and
+  ``eng_valid`` waits for a full history again (see the strobe faults below).
+* The bunch counter counts crossings from 0 to 3563 and wraps. It is loaded
+  with 0 in the crossing in which ``ttc_bcr`` was high.
+
+Lane partition
+--------------
+
+Each lane selects field ``slot`` of sample slot 0 in every cycle. The slot is 0
+in the cycle in which the sample strobe is high and counts up from there, so a
+short crossing gives slots 0, 1, 0, 1, 2.
+
+Addressing
+  All three SRAMs of a lane are read with address ``{slot[1:0], gain,
+  phase_bin[4:0]}``. ``phase_bin`` is the lane register of the slot. The SRAMs
+  are read in every cycle while the run flag of the sample is 1, and are
+  written only by coefficient commands, which are accepted only while the run
+  flag is 0.
+
+Word formats
+  * Taps A and taps B form one 128-bit word ``{taps_b, taps_a}``. Tap ``k`` is
+    bits ``[14k+13:14k]``, a signed 14-bit value with 12 fractional bits.
+    Bits above tap ``TAPS-1`` are not used.
+  * The coefficient word holds the pedestal in bits ``[11:0]`` (unsigned),
+    ``a1`` in bits ``[31:16]`` and ``a2`` in bits ``[47:32]`` (signed, 14
+    fractional bits). Other bits are not used.
+  * The gain scale ``G`` of each slot and gain is a lane register, unsigned
+    12-bit with 6 fractional bits. Its reset value is 64 (1.0).
+
+Arithmetic
+  Below ``sat_w(v)`` limits ``v`` to the signed ``w``-bit range and ``v >>> s``
+  is an arithmetic shift. Rounding adds half an output step before the shift.
+  For channel ``c`` in crossing ``n`` with sample ``s``, gain bit ``g``, pedestal
+  ``P``, gain scale ``G``, taps ``h_k`` and coefficients ``a1``, ``a2``, all read
+  at that sample's address:
+
+  .. code-block:: text
+
+     d[n] = s - P                                       13-bit signed
+     x[n] = sat18((d[n] * G + 32) >>> 6)
+     y[n] = sat20((sum over k = 0 .. TAPS-1 of h_k * x[n-k] + 2048) >>> 12)
+     E[n] = sat16(y[n] - ((a1 * E[n-1] + a2 * E[n-2] + 8192) >>> 14))
+
+  ``E`` is the 16-bit signed energy. The products and sums are exact; only the
+  three shifts and the saturations lose bits. The taps and coefficients that
+  are used are those of the current sample, also for the older samples.
+
+Run flag and history
+  ``x[m]`` and ``E[m]`` count as 0 for every crossing ``m`` whose run bit was 0.
+  While a sample with run bit 0 passes the lane, the FIR history and the
+  recurrence registers of all three slots are held at zero, so a run always
+  starts from a clean history. The energy of such a sample is 0.
+
+Valid
+  The energy of crossing ``n`` is valid when the run bit was 1 for crossings
+  ``n - TAPS + 1`` to ``n``, so the FIR history is filled within one run.
+  ``eng_valid`` therefore rises ``TAPS - 1`` crossings after the run bit rose.
+
+Unfolding loop
+  The recurrence is a loop of exactly three registers: the products, the
+  difference and the saturated result. The register that holds ``E`` of slot
+  ``j`` is read three cycles later by the next sample of the same slot. The
+  loop is never deepened. ``E[n-2]`` comes from a further delay of three
+  registers.
+
+Feedthroughs
+  One layout of the lane serves all four positions. Each lane registers every
+  bus once (a hop). Samples and their strobe and run bit move west to east,
+  input slots 1 to 3 leaving as output slots 0 to 2. Energies move west to
+  east, the lane's own group leaving in output slot 0 and input slots 0 to 2 in
+  output slots 1 to 3. The coefficient request moves east to west and the
+  response west to east, each lane merging its own read data into the
+  response. Output slot ``k`` lies at the height of input slot ``k``, so every
+  inter-lane wire is a straight hop.
+
+``TAPS``
+  The tap count is the parameter ``TAPS`` of ``vattern_lane``, 5 to 9. It is set
+  in the lane's source and never overridden at the top. Its value follows the
+  first synthesis and is recorded in the run records.
+
+Output framer
+-------------
+
+The framer uses the energy strobe and valid bits of lane 3, which come from the
+samples' own markers. Word ``j`` of a crossing carries channels ``j``, ``3+j``,
+``6+j`` and ``9+j`` in bits ``[16p+15:16p]``. It is loaded into the east output
+register with ``eng_sof`` high on word 0 and ``eng_valid`` high while the
+energies are valid. A short crossing gives a frame of fewer than three words,
+which is never marked valid, because the run bit is 0 in the crossing that
+follows a strobe error.
+
+Latency buffer
+--------------
+
+Three 512x64 SRAMs hold the words of the last 512 crossings. The write pointer
+steps on ``eng_sof``, so the three words of one crossing share an address. SRAM
+``j`` is written with word ``j`` in the cycle after it leaves on ``eng_data``,
+and is read only in a phase in which it is not written, so a read never meets a
+write. Every crossing is written, valid or not.
+
+Readout
+-------
+
+``ttc_l0a`` is sampled once per crossing, in phase 0. An accept of crossing
+``C`` targets crossing ``T = C - L0_LATENCY``, both counted at the west input
+register. The accept pushes the target address, the event number, the bunch
+number of ``C`` and its flags into a derandomizer of 16 entries. The event
+number counts accepts, dropped ones too, and is cleared by ``ttc_ecr``.
+
+When a frame is sent, its three words are read from the buffer. A frame is one
+header word and three energy words on ``ro_data``, with ``ro_valid``,
+``ro_ready`` and ``ro_last`` on the last word. A frame takes four cycles, so
+accepts are sustained at one per four cycles. An accept that finds the
+derandomizer full is dropped and counted in ``DROPPED_ACCEPTS``, and the next
+header carries the drop flag.
+
+``L0_LATENCY`` and ``D``
+  Let ``t`` be the clock edge that loads channel 0 of a crossing into the west
+  input register. Word ``j`` of crossing ``T`` is written into SRAM ``j`` at edge
+  ``t_T + 20 + j`` (18 cycles to the east output register, one to the write
+  register, one to the SRAM). A frame that does not wait reads word ``j`` of its
+  target at edge ``t_C + 4 + j``, where ``C`` is the accepted crossing. This read
+  must come after the target's write and before crossing ``T + 512`` writes the
+  same address, 1536 cycles later. With ``t_C = t_T + 3 * L0_LATENCY`` this holds
+  for every latency from ``D = 6`` to ``D + 511 = 517``. ``L0_LATENCY`` therefore
+  runs from 6 to 517, and its reset value is 6. Other values are refused with
+  ``PSLVERR`` and leave the register unchanged. SRAM ``j`` is written at edges
+  ``t + 2 + j`` (modulo three) and read at edges ``t + 1 + j``, so a read never
+  meets a write while the strobes are regular. A frame that waits reads in the
+  same phases, a whole number of crossings later. After a strobe fault a read
+  that would meet a write waits for the next free cycle.
+
+Flags
+  * Drop: an accept was dropped since the previous header.
+  * Overwritten: at least one word of the target was written again before it
+    was read, because the frame waited too long.
+  * Invalid target: the target's energies were not valid when written, which
+    covers every crossing before the last reset, before the last run start
+    (and its ``TAPS - 1`` filling crossings) and after the last run stop.
+
+Strobe faults
+-------------
+
+A strobe that comes too early or too late re-locks the phase counter. The
+crossing cut short keeps its own phase markers, so its words are framed
+correctly but its last slot is missing. The crossing that begins at the
+re-locking strobe carries run bit 0. The lanes clear their histories, no energy
+that mixes slots is ever marked valid, and the latency buffer flags every
+target before the restart as invalid, like a target before a run start.
+
+APB register file and coefficient controller
+--------------------------------------------
+
+The APB slave runs on ``pclk``. Every setting that the ``clk`` domain uses has
+exactly one copy, in ``clk``. An access reaches it through a four-phase
+request and acknowledge handshake with held data, and ``PREADY`` stays low
+until the acknowledge arrives.
+
+* The ``pclk`` side loads address, direction and write data into flops without
+  reset when a request starts, and changes them only when the next request
+  starts. The ``clk`` side returns read data and an error bit in flops that it
+  loads before raising the acknowledge and holds until the request falls.
+* Each side sees the other side's reset through a two-stage synchronizer of
+  the reset state, so both edges of each reset are synchronized.
+* While the ``clk`` domain is in reset, as seen in ``pclk``, an access ends in
+  its first access cycle with ``PSLVERR`` and raises no request. A request that
+  is waiting when the ``clk`` reset is seen ends with ``PSLVERR``.
+* A new request is raised only while the synchronized acknowledge is low, so a
+  stale acknowledge can never complete the next access.
+
+Coefficient commands
+  A command writes or reads one 64-bit word of one lane: taps A, taps B, the
+  coefficient SRAM or the lane registers. It is accepted only while
+  ``CONTROL.RUN`` has been 0 for at least 16 cycles, which is longer than the
+  longest path of the run flag from the register to any lane SRAM (at most 11
+  cycles: the wait for phase 0, the west input register, four hops and the
+  address register). Otherwise it is refused with ``PSLVERR`` and nothing is
+  sent. An accepted command travels to its lane on the request chain, and the
+  lane answers on the response chain after a fixed number of cycles, writes
+  too. The APB access ends when the answer arrives, so no command is ever
+  outstanding when the next access starts, and setting ``RUN`` never meets a
+  command in flight.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Count
+     - Macro
+     - Contents
+   * - Taps A, taps B
+     - 2 per lane
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 14-bit taps, 128 bits across the pair
+   * - Coefficients
+     - 1 per lane
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - pedestal, ``a1``, ``a2``
+   * - Latency buffer
+     - 3 at the top
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - word ``j`` of each crossing
+
+Every SRAM is instantiated through ``sram_256x64`` or ``sram_512x64``. The
+wrapper ties the BIST port off, ties ``A_DLY`` to 1 and holds ``A_MEN`` low
+while ``scan_en`` is 1. Clock-to-data at the slow corner is 5.15 ns (256x64) and
+6.42 ns (512x64), so read data goes into a register at the pins with no logic
+in front of it.
+
+The registers that drive SRAM address, data and control pins have no
+asynchronous reset, and the write address and data of a coefficient command
+come from registers without reset. The memory enable is cleared through its D
+input from a copy of the reset synchronized on both edges. An asynchronous reset can then change no
+SRAM pin between clock edges, so a reset in mid-run never damages stored words.
+SRAM contents survive both resets.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 8.316 ns (120.24 MHz rounded down to the picosecond)
+     - the chip's clock recovery, north edge middle
+   * - ``pclk``
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - north edge, east end
+
+In ``shift`` both clocks run at 40 ns. Register groups with an enable (per-slot
+fields, the FIR history, settings and buffers) are clock-gated through
+``clock_gate``, whose test enable is ``scan_en``. Crossings between ``clk`` and
+``pclk`` are two-stage synchronizers or data held stable by the handshake, and
+are bounded by a maximum delay of 8 ns.
+
+Modes
+-----
+
+``func``
+  ``scan_en`` and ``test_mode`` are 0.
+
+``shift``
+  ``scan_en`` and ``test_mode`` are 1 and both clocks run at 40 ns. Every flop is
+  on one of eight chains at the top. Chains 0 to 6 run west to east through the
+  four lanes, seven chains in each lane. Chain 7 holds the ``pclk`` flops. No
+  chain mixes clocks or ends on a synchronizer's first stage. While
+  ``test_mode`` is 1, ``reset_sync`` passes its pin straight through, so a
+  shifted value never resets a domain. The SRAM wrappers hold ``A_MEN`` low, so
+  shifting never accesses a memory. After scan both resets are applied and the
+  coefficients are loaded again.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each is synchronized
+into its own domain by ``reset_sync`` (asserted at once, released after two
+edges) and into the other domain by a two-stage synchronizer.
+
+``rst_n`` alone
+  Clears every ``clk`` register: the pipeline, the phase counter and its lock,
+  all settings to their reset values (``RUN`` 0, ``L0_LATENCY`` 6, lane
+  registers), the counters, the derandomizer and the readout. ``eng_valid``,
+  ``eng_sof`` and ``ro_valid`` are low during reset. SRAM contents are kept, and
+  the latency buffer's old crossings are flagged as invalid targets. In
+  ``pclk`` a waiting access ends with ``PSLVERR``, and every access ends at
+  once with ``PSLVERR`` until the release is seen.
+
+``presetn`` alone
+  Clears the APB slave and the ``pclk`` side of the handshake. The ``clk`` side
+  sees the request fall and clears its acknowledge. A write that the ``clk`` side
+  had already taken completes with the held data, so a setting ends with its
+  old or its new value. No setting changes.
+
+Minimum lengths
+  * ``rst_n``: 16 ``clk`` cycles (133 ns). The ``pclk`` side must see the
+    ``clk`` reset through two ``pclk`` stages, which takes up to three ``pclk``
+    periods (120 ns). Every ``clk`` register clears within three cycles of the
+    pin (the synchronizer and one register stage in each lane).
+  * ``presetn``: 4 ``pclk`` cycles. The ``clk`` side sees the request fall within
+    three ``clk`` cycles and drops its acknowledge, which the ``pclk`` side must
+    see low through its two stages before a new request can start.
+
+Floorplan
+---------
+
+Both SRAM sizes are 784.48 um wide, so they set the widths.
+
+Lane
+  830 um wide, which leaves 22.8 um beside the SRAMs on each side. Taps A sits
+  at the north edge (R0, pins facing south). Taps B (MX, pins facing north) and
+  the coefficient SRAM (MX) are stacked at the south edge with a band of about
+  50 um between them for the coefficient SRAM's interface registers. The logic
+  band between the northern and southern SRAMs carries the datapath west to
+  east and every feedthrough. Metal1 to Metal4 are blocked over the SRAMs, so no
+  long bus crosses them. The height follows from 52% starting utilization of
+  the first synthesis. Halos are set by the floorplan script, because the
+  platform's 40 um default does not fit the 50 um band or the side gaps.
+
+Top
+  A 3:1 strip with west and east as the short edges. A west strip of about
+  50 um holds input capture and alignment. The four lanes follow with 40 um
+  channels. The east region of about 700 um holds the three 512x64 SRAMs turned
+  a quarter turn (191.34 um wide each, R90 or R270) side by side, each with a
+  register band on its pin side, then the framer, readout, APB and coefficient
+  control. A north band of at least 40 um above the lanes carries the clock
+  trunk, reset and test distribution and the few wires between the west strip
+  and the east region. Turned, the SRAMs' Metal4 supply pins run east to west,
+  so their macro grid lays Metal5 straps along them. The first estimate was
+  4.26 mm by 1.42 mm, which is solved again from the first synthesis.
+
+Pins
+  West: ``adc_*``, ``scan_in[7:0]``. North, from west to east: ``ttc_strobe``,
+  ``ttc_l0a``, ``ttc_bcr``, ``ttc_ecr`` at the west end, ``clk``, ``rst_n``,
+  ``scan_en`` and ``test_mode`` at the middle, ``apb_*``, ``pclk`` and ``presetn``
+  at the east end. East: ``eng_*``, ``ro_*``, ``scan_out[7:0]``.
+
+Utilization
+  Measured by the project's own script: lane = (cells + SRAMs) / lane core; top
+  = (top cells + latency SRAMs) / (top core minus lane outlines and channels).
+  Taps, fill and decap are not counted.
+
+Layers and power
+  Lane signals use Metal1 to Metal5 and TopMetal1. Top signals use up to
+  TopMetal1, and TopMetal2 carries power only. The lane has Metal1 rails, Metal5
+  straps across the SRAMs' Metal4 pins and TopMetal1 straps as its supply pins.
+  The top has a TopMetal1 and TopMetal2 grid joined to the lanes' TopMetal1
+  pins. TopMetal2 lines wider than 5 um keep 5 um to any line beside them over
+  more than 50 um. The static drop limit of 3% is shared as 1.5% in the lane and
+  1.5% at the top.
+
+Clock tree
+  One tree per level. The top's ``clk`` enters at the middle of the north edge
+  and runs along the north band. Lane clock pins sit at the same place in every
+  lane, and the top balances to the lanes' register arrival given in their
+  timing views. SRAM clock pins may be clocked early for read paths.
