@@ -359,7 +359,7 @@ register, ends with ``PSLVERR`` and changes nothing.
    * - 0x04
      - ``STATUS``
      - ro
-     - 0
+     - 0x2
      - ``[0]`` phase counter locked, ``[1]`` coefficient commands accepted,
        ``[8:4]`` derandomizer entries in use
    * - 0x08

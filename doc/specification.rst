@@ -96,7 +96,8 @@ checker, the bunch counter and the west input register.
   registered strobe is high the phase is 0. Otherwise it is the count of cycles
   since phase 0, wrapping from 2 to 0.
 * The first strobe after reset locks the counter and is not counted as an
-  error. Every later strobe that does not come exactly three cycles after the
+  error. Its crossing carries run bit 0, because the crossings before it were
+  not aligned to the strobe. Every later strobe that does not come exactly three cycles after the
   previous strobe is counted in ``STROBE_ERRORS`` (saturating at 65535) and
   re-locks the counter. Crossings already in flight keep the phase marker that
   they were captured with.
@@ -111,6 +112,10 @@ checker, the bunch counter and the west input register.
   ``eng_valid`` waits for a full history again (see the strobe faults below).
 * The bunch counter counts crossings from 0 to 3563 and wraps. It is loaded
   with 0 in the crossing in which ``ttc_bcr`` was high.
+* A crossing that the free-running counter starts without a strobe is a
+  crossing like any other: it steps the bunch counter and the buffer's write
+  pointer. ``ttc_l0a``, ``ttc_bcr`` and ``ttc_ecr`` are read only in a crossing
+  that began with a strobe.
 
 Lane partition
 --------------
@@ -389,8 +394,15 @@ edges) and into the other domain by a two-stage synchronizer.
 Minimum lengths
   * ``rst_n``: 16 ``clk`` cycles (133 ns). The ``pclk`` side must see the
     ``clk`` reset through two ``pclk`` stages, which takes up to three ``pclk``
-    periods (120 ns). Every ``clk`` register clears within three cycles of the
-    pin (the synchronizer and one register stage in each lane).
+    periods (120 ns). Every ``clk`` register is cleared as soon as the reset
+    reaches it, because the assertion is asynchronous in every ``reset_sync``.
+
+Release order
+  Each lane synchronizes ``rst_n`` again, so the lanes leave reset two cycles
+  after the top's ``clk`` logic. The phase counter leaves reset at phase 1, so
+  the first strobe marker of the west strip reaches lane 0 after lane 0 has
+  left reset, with one cycle to spare. This keeps the west crossing count and
+  the buffer's write pointer in step from the first crossing.
   * ``presetn``: 4 ``pclk`` cycles. The ``clk`` side sees the request fall within
     three ``clk`` cycles and drops its acknowledge, which the ``pclk`` side must
     see low through its two stages before a new request can start.
