@@ -397,15 +397,16 @@ Minimum lengths
     periods (120 ns). Every ``clk`` register is cleared as soon as the reset
     reaches it, because the assertion is asynchronous in every ``reset_sync``.
 
+  * ``presetn``: 4 ``pclk`` cycles. The ``clk`` side sees the request fall within
+    three ``clk`` cycles and drops its acknowledge, which the ``pclk`` side must
+    see low through its two stages before a new request can start.
+
 Release order
   Each lane synchronizes ``rst_n`` again, so the lanes leave reset two cycles
   after the top's ``clk`` logic. The phase counter leaves reset at phase 1, so
   the first strobe marker of the west strip reaches lane 0 after lane 0 has
   left reset, with one cycle to spare. This keeps the west crossing count and
   the buffer's write pointer in step from the first crossing.
-  * ``presetn``: 4 ``pclk`` cycles. The ``clk`` side sees the request fall within
-    three ``clk`` cycles and drops its acknowledge, which the ``pclk`` side must
-    see low through its two stages before a new request can start.
 
 Floorplan
 ---------
