@@ -256,6 +256,12 @@ module vattern_lane #(
     wire history_full = sample_strobe_hop ? (run_crossings >= FULL_HISTORY - 4'd1) : (run_crossings == FULL_HISTORY);
     wire sample_valid = sample_run_hop & history_full;
 
+    // An early strobe ends a crossing cut short. Its slots already in the
+    // pipeline lose their valid bit, so a crossing without all three slots is
+    // never marked valid.
+    wire short_one = sample_strobe_hop & (slot_next == 2'd1);
+    wire short_two = sample_strobe_hop & (slot_next == 2'd2);
+
     // CONTROL PIPELINE
     reg [13:2] valid_stage;
     reg [23:0] slot_line;       // slot of cycle k in bits [2k-3:2k-4]
@@ -267,7 +273,10 @@ module vattern_lane #(
             slot_line <= {24{1'b1}};
         end else begin
             run_stage <= {run_stage[9:2], sample_run_hop};
-            valid_stage <= {valid_stage[12:2], sample_valid};
+            valid_stage[2] <= sample_valid;
+            valid_stage[3] <= valid_stage[2] & ~(short_one | short_two);
+            valid_stage[4] <= valid_stage[3] & ~short_two;
+            valid_stage[13:5] <= valid_stage[12:4];
             slot_line <= {slot_line[21:0], slot};
         end
     end
