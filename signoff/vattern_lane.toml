@@ -2,9 +2,25 @@ include = "signoff/vattern_lane.limits.toml"
 design = "designs/vattern_lane.json"
 
 [files]
-synth = "build/lane/results/ihp-sg13g2/vattern_lane/base/1_synth.v"
+synth = "build/lane/results/ihp-sg13g2/vattern_lane/base/1_2_yosys.v"
 odb = "build/lane/results/ihp-sg13g2/vattern_lane/base/6_final.odb"
 gds = "build/lane/results/ihp-sg13g2/vattern_lane/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vattern_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vattern_lane_shift.sdc"]
+
+# Lane budgets: every port is registered inside, and each side of a pin gets half a clk period
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.158]
+output_ns = [0.0, 4.158]
+driver = "sg13g2_buf_4"
+load_ff = 20

@@ -1,0 +1,83 @@
+FLOW_HOME ?= /opt/orfs/flow
+THREADS := 6
+
+.PHONY: all
+all: lane
+
+include flow/common/stages.mk
+
+# LANE
+LANE_WORK := build/lane
+LANE_RESULTS := $(LANE_WORK)/results/ihp-sg13g2/vattern_lane/base
+LANE_STAMPS := $(LANE_WORK)/stamps
+LANE_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
+    WORK_HOME=$(CURDIR)/$(LANE_WORK) NUM_CORES=$(THREADS)
+
+LANE_RTL := rtl/vattern_lane.v $(sort $(wildcard rtl/lane_*.v)) \
+    rtl/clock_gate.v rtl/reset_sync.v rtl/sync_2ff.v rtl/sram_256x64.v
+LANE_SYNTH_INPUTS := $(LANE_RTL) flow/lane/config.mk flow/lane/vattern_lane.sdc \
+    constraints/vattern_lane_common.sdc
+LANE_FLOORPLAN_INPUTS := $(LANE_STAMPS)/synth flow/lane/outline.tcl flow/lane/macros.tcl \
+    flow/lane/pins.tcl flow/lane/tapcell.tcl flow/lane/pdn.tcl flow/common/make_tracks.tcl \
+    flow/common/fastroute.tcl flow/common/scan_replace.tcl
+LANE_GLOBAL_PLACE_INPUTS := $(LANE_STAMPS)/floorplan flow/common/scan_stitch.tcl
+LANE_PLACE_INPUTS := $(LANE_STAMPS)/global_place flow/common/repair_setup.tcl
+
+.PHONY: lane lane-synth lane-floorplan lane-global-place lane-place
+lane: lane-place
+
+lane-synth:
+	$(call run_stage,$(LANE_STAMPS)/synth,$(LANE_SYNTH_INPUTS),$(THREADS),$(LANE_RESULTS)/1_synth.odb,\
+	    $(LANE_FLOW) clean_synth && $(LANE_FLOW) synth)
+
+lane-floorplan: lane-synth
+	$(call run_stage,$(LANE_STAMPS)/floorplan,$(LANE_FLOORPLAN_INPUTS),$(THREADS),$(LANE_RESULTS)/2_floorplan.odb,\
+	    $(LANE_FLOW) clean_floorplan && $(LANE_FLOW) do-floorplan)
+
+lane-global-place: lane-floorplan
+	$(call run_stage,$(LANE_STAMPS)/global_place,$(LANE_GLOBAL_PLACE_INPUTS),$(THREADS),$(LANE_RESULTS)/3_3_place_gp.odb,\
+	    $(LANE_FLOW) clean_place && $(LANE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+lane-place: lane-global-place
+	$(call run_stage,$(LANE_STAMPS)/place,$(LANE_PLACE_INPUTS),$(THREADS),$(LANE_RESULTS)/3_place.odb,\
+	    $(LANE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# LANE CHECKS
+# CI runs the lane through detailed placement, because the supply and legality
+# checks need cells on their rows.
+LANE_PLACED := $(LANE_RESULTS)/3_place.odb
+LANE_CHECK = LANE_CONFIG=flow/lane/config.mk LANE_CONSTRAINTS=constraints \
+    PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) CHECK_DB=$(LANE_PLACED)
+
+.PHONY: lane-check-flow lane-check-floorplan lane-check-floorplan-bad lane-early ci-lane
+lane-check-flow: lane-place
+	$(LANE_CHECK) CHECK_LEGAL=1 openroad -exit -no_init -log $(LANE_WORK)/check_lane_flow.log scripts/check_lane_flow.tcl
+
+lane-check-floorplan: lane-place
+	$(LANE_CHECK) openroad -exit -no_init -log $(LANE_WORK)/check_floorplan.log scripts/check_floorplan.tcl
+
+# The check must fail when taps A is turned a quarter turn in its copy of the database.
+lane-check-floorplan-bad: lane-place
+	@if $(LANE_CHECK) CHECK_ROTATE=taps_a openroad -exit -no_init \
+	    -log $(LANE_WORK)/check_floorplan_bad.log scripts/check_floorplan.tcl; then \
+	    echo "check_floorplan passed a turned SRAM"; exit 1; \
+	fi
+	@echo "check_floorplan failed on the turned SRAM, as it must"
+
+lane-early: lane-place
+	signoff run signoff/vattern_lane.toml --early $(LANE_PLACED) --out $(LANE_WORK)/early
+
+ci-lane: lane-check-flow lane-check-floorplan lane-early
+
+.PHONY: lane-picture lane-clean
+lane-picture: lane-place
+	PICTURE_DB=$(CURDIR)/$(LANE_PLACED) PICTURE_PNG=$(CURDIR)/$(LANE_WORK)/vattern_lane_place.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/common/picture.tcl
+
+lane-clean:
+	rm -rf $(addprefix $(LANE_WORK)/,results logs objects reports stamps early)
+
+# TOP
+ifneq ($(wildcard flow/top/top.mk),)
+include flow/top/top.mk
+endif
