@@ -50,6 +50,7 @@
       "+test=readout",
       "+test=drops",
       "+test=strobes",
+      "+test=short_crossing",
       "+test=reset_clk",
       "+test=reset_apb",
       "+test=reset_both"

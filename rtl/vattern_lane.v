@@ -1,6 +1,6 @@
 // Lane partition of Vattern-DSP, three interleaved channels per lane.
 module vattern_lane #(
-    parameter TAPS = 7
+    parameter TAPS = 5
 ) (
     input  wire         clk,
     /* verilator lint_off SYNCASYNCNET */
