@@ -1,0 +1,48 @@
+Runs
+====
+
+One row for each flow run that decided something. Slack is in ns at
+slow_1p08V_125C in mode ``func``, with scan flops, clock gates, 5% derates and
+250 ps of setup uncertainty, on placement-estimated parasitics and ideal
+clocks unless the row says otherwise. Hold is not judged before the clock
+tree, so it is left out of placement rows. Area is the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (mm2)
+   * - ``lane-synth-taps``
+     - lane
+     - synthesis, TAPS 5 to 9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``lane-place-1``
+     - lane
+     - detailed placement, TAPS 7
+     - +0.16
+     - 0
+     - not judged
+     - 0 (trial global route)
+     - not run
+     - 1.183 (830 x 1425.06 um)
+   * - ``lane-place-2``
+     - lane
+     - detailed placement, TAPS 5
+     - +0.34
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 1.082 (830 x 1304.10 um)
