@@ -12,3 +12,29 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "vattern_lane"
+lef = "build/top/lane_views/vattern_lane.lef"
+lib = { slow = "build/top/lane_views/vattern_lane_slow.lib", fast = "build/top/lane_views/vattern_lane_fast.lib", typical = "build/top/lane_views/vattern_lane_typ.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vattern_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vattern_top_shift.sdc"]
+
+# Scan ports have no budget in the specification: they get those of the functional pins on their edges
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 3.3]
+
+# In shift the other ports keep the functional output budget
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]

@@ -1,0 +1,60 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set corner $::env(VIEW_CORNER)
+set sram RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# LIBRARIES OF ONE CORNER
+# Each corner is written in a session of its own, because with several
+# corners loaded the fast view takes the slow clock-to-output delays.
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/$sram.lef
+set corner_libs {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+    typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+}
+lassign [dict get $corner_libs $corner] cells sram_corner
+read_liberty $platform/lib/$cells.lib
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$sram_corner.lib
+read_db $::env(LANE_ODB)
+
+# TIMING CONTEXT
+# The view carries no driver, derate or uncertainty, because the top applies
+# its own to the lane's arcs. test_mode is held low, so the reset pin gets the
+# functional recovery arc. scan_en stays free to keep the scan pins' arcs.
+create_clock -name clk -period 8.316 [get_ports clk]
+set_case_analysis 0 [get_ports test_mode]
+
+# Built tree from 4_cts on
+set tree_built [expr {[string index [file tail $::env(LANE_ODB)] 0] >= 4}]
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+} else {
+    set_clock_latency 0 [get_clocks clk]
+}
+
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# VIEWS
+set view $::env(VIEW_DIR)/vattern_lane_$corner.lib
+write_timing_model -library_name vattern_lane_$corner -cell_name vattern_lane $view
+
+# Before the tree, write_timing_model still derives a clock insertion from the
+# bare clock net (several ns over 4,000 sinks), and the top would subtract it
+# from every clock-to-output arc. Those arcs are dropped, so the view stays
+# ideal like the database it comes from.
+if {!$tree_built} {
+    set file [open $view]
+    set text [read $file]
+    close $file
+    set insertion {timing\(\) \{\s*timing_sense : positive_unate;\s*timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("[^"]*"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("[^"]*"\);\s*\}\s*\}}
+    set dropped [regsub -all $insertion $text {} text]
+    set file [open $view w]
+    puts -nonewline $file $text
+    close $file
+    puts "Dropped $dropped clock insertion arcs from the view"
+}
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/vattern_lane.lef
+}

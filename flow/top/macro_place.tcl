@@ -1,0 +1,75 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set site_width 0.48
+
+proc snap {value grid} {
+    return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+# LANES
+# The four lanes stand on the south edge of the core in a row from west to
+# east. Every lane has the same orientation, so the east pins of one lane face
+# the west pins of the next at the same height.
+set west_strip 50.0
+set channel 40.0
+set lanes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "vattern_lane"} {
+        lappend lanes [$inst getName]
+    }
+}
+set lanes [lsort $lanes]
+
+set lane_x [snap [expr {$core_x + $west_strip}] $site_width]
+foreach name $lanes {
+    set master [[$block findInst $name] getMaster]
+    set lane_width [ord::dbu_to_microns [$master getWidth]]
+    set lane_height [ord::dbu_to_microns [$master getHeight]]
+    place_macro -macro_name $name -location [list $lane_x $core_y] -orientation R0 -exact
+    set lane_right [expr {$lane_x + $lane_width}]
+    set lane_x [snap [expr {$lane_right + $channel}] $site_width]
+}
+
+# Channels stay free of logic. The lane-to-lane hops are single straight
+# wires, and cells there would only take their tracks. The blockages are soft,
+# because the tie cells that hold the unused west inputs of lanes 1 to 3 must
+# be legalized next to those pins.
+for {set index 0} {$index < [llength $lanes] - 1} {incr index} {
+    set left [[$block findInst [lindex $lanes $index]] getBBox]
+    set right [[$block findInst [lindex $lanes [expr {$index + 1}]]] getBBox]
+    set channel_blockage [odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
+    $channel_blockage setSoft
+}
+
+# LATENCY SRAMS
+# The three buffers stand side by side at the south end of the east region,
+# turned R270 so that their pins face west. Each keeps a register band of
+# equal width on its pin side, and the readout, framer and APB logic fill the
+# region above them.
+set east_x [ord::dbu_to_microns [[[$block findInst [lindex $lanes end]] getBBox] xMax]]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+        lappend srams [$inst getName]
+    }
+}
+set srams [lsort $srams]
+
+set sram_width [ord::dbu_to_microns [[[$block findInst [lindex $srams 0]] getMaster] getHeight]]
+set band [expr {($core_right - $east_x) / [llength $srams] - $sram_width}]
+set sram_x $east_x
+foreach name $srams {
+    set sram_x [snap [expr {$sram_x + $band}] $site_width]
+    # place_macro checks a turned macro against the core with its unturned
+    # outline, so the SRAMs are placed through the database.
+    set inst [$block findInst $name]
+    $inst setOrient R270
+    $inst setLocation [ord::microns_to_dbu $sram_x] [ord::microns_to_dbu $core_y]
+    $inst setPlacementStatus LOCKED
+    set sram_x [expr {$sram_x + $sram_width}]
+}
+
+puts [format "Lanes at y %.2f, channels %.1f um, SRAM register bands %.1f um" $core_y $channel $band]

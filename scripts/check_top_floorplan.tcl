@@ -1,0 +1,272 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+read_liberty $::env(TOP_LANE_VIEWS)/vattern_lane_slow.lib
+read_db $::env(CHECK_DB)
+read_sdc constraints/vattern_top_func.sdc
+set block [ord::get_db_block]
+set stage $::env(CHECK_STAGE)
+set failures 0
+
+proc fail {message} {
+    puts "FAIL: $message"
+    incr ::failures
+}
+
+proc microns {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+proc insts_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found $inst
+        }
+    }
+    return [lsort -integer -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $found]
+}
+
+# OUTLINE
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+puts [format "Die %.2f x %.2f um, aspect %.2f:1" [microns [$die dx]] [microns [$die dy]] $aspect]
+if {abs($aspect - 3.0) > 0.05} {
+    fail "aspect ratio [format %.2f $aspect] is not 3:1"
+}
+
+# LANES
+# Four lanes in a row on one height and one orientation, with plain channels
+# of at most 40 um between them.
+set lanes [insts_of vattern_lane]
+if {[llength $lanes] != 4} {
+    fail "[llength $lanes] lanes instead of 4"
+}
+set channel_area 0
+set lane_area 0
+set previous ""
+foreach lane $lanes {
+    set box [$lane getBBox]
+    set lane_area [expr {$lane_area + [$box getDX] * [$box getDY]}]
+    if {[$lane getOrient] ne "R0"} {
+        fail "[$lane getName] is turned [$lane getOrient]"
+    }
+    if {![$lane isFixed]} {
+        fail "[$lane getName] is not fixed"
+    }
+    if {$previous ne ""} {
+        set gap [expr {[$box xMin] - [[$previous getBBox] xMax]}]
+        set channel_area [expr {$channel_area + $gap * [$box getDY]}]
+        if {[microns $gap] > 40.0} {
+            fail "channel west of [$lane getName] is [microns $gap] um wide"
+        }
+        if {[$box yMin] != [[$previous getBBox] yMin]} {
+            fail "[$lane getName] is not level with [$previous getName]"
+        }
+    }
+    set previous $lane
+}
+set lane_top [[[lindex $lanes 0] getBBox] yMax]
+set north_band [microns [expr {[$core yMax] - $lane_top}]]
+puts [format "North band %.1f um" $north_band]
+if {$north_band < 40.0} {
+    fail "north band is $north_band um"
+}
+
+# LATENCY SRAMS
+set srams [insts_of $sram]
+set east_edge [[[lindex $lanes end] getBBox] xMax]
+set east_region [microns [expr {[$core xMax] - $east_edge}]]
+puts [format "East region %.1f um" $east_region]
+foreach memory $srams {
+    if {[$memory getOrient] ni {R90 R270}} {
+        fail "[$memory getName] is not turned a quarter ([$memory getOrient])"
+    }
+    if {[[$memory getBBox] xMin] < $east_edge} {
+        fail "[$memory getName] lies west of the east region"
+    }
+}
+
+# KEEP-OUTS
+# No standard cell may lie over a lane, and only the tie cells of the lanes'
+# unused west inputs may lie in a channel.
+set cell_area 0
+set sram_area 0
+set keep_outs {}
+foreach lane $lanes {
+    set box [$lane getBBox]
+    lappend keep_outs [list lane [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+for {set index 1} {$index < [llength $lanes]} {incr index} {
+    set west [[lindex $lanes [expr {$index - 1}]] getBBox]
+    set east [[lindex $lanes $index] getBBox]
+    lappend keep_outs [list channel [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    if {[$master isBlock]} {
+        if {[$master getName] eq $sram} {
+            set sram_area [expr {$sram_area + [$box getDX] * [$box getDY]}]
+        }
+        continue
+    }
+    if {[$master isFiller] || [string match sg13g2_decap* [$master getName]]} continue
+    set cell_area [expr {$cell_area + [$box getDX] * [$box getDY]}]
+    if {$stage ne "place"} continue
+    foreach area $keep_outs {
+        lassign $area kind left bottom right top
+        if {$kind eq "channel" && [string match sg13g2_tie* [$master getName]]} continue
+        if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom} {
+            fail "[$inst getName] lies over a $kind"
+            break
+        }
+    }
+}
+
+# UTILIZATION
+# Top cells and latency SRAMs over the core less the lanes and channels. The
+# starting figure is held on the floorplan, before the flow adds buffers.
+set free [expr {double([$core dx]) * [$core dy] - $lane_area - $channel_area}]
+set utilization [expr {100.0 * ($cell_area + $sram_area) / $free}]
+puts [format "Utilization %.1f%%" $utilization]
+if {$stage eq "floorplan" && abs($utilization - 54.0) > 1.0} {
+    fail "starting utilization [format %.1f $utilization]% is not 54%"
+}
+
+# PIN SIDES
+proc side {bterm} {
+    set die [[ord::get_db_block] getDieArea]
+    set box [$bterm getBBox]
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    return inside
+}
+foreach {pattern expected} {
+    adc_* west  scan_in* west
+    ttc_* north  clk north  rst_n north  scan_en north  test_mode north
+    apb_* north  pclk north  presetn north
+    eng_* east  ro_* east  scan_out* east
+} {
+    foreach bterm [$block getBTerms] {
+        if {[string match $pattern [$bterm getName]] && [side $bterm] ne $expected} {
+            fail "[$bterm getName] is on the [side $bterm] edge, not $expected"
+        }
+    }
+}
+
+# ROUTING LAYERS
+# Signals stop at TopMetal1, and TopMetal2 carries power only.
+set config [open flow/top/config.mk]
+set settings [read $config]
+close $config
+if {![regexp -line {^export MAX_ROUTING_LAYER = TopMetal1$} $settings]} {
+    fail "the flow does not stop signal routing at TopMetal1"
+}
+
+# SCAN CHAINS
+# Each chain is traced from its scan input through SCD and Q, and through the
+# lanes' own chains, to its scan output. Buffers and delay cells that the flow
+# added on the way are passed through.
+proc scan_sinks {net chain} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} {
+            lappend found [list port $bterm]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD"} {
+            lappend found [list flop $inst]
+        } elseif {$master eq "vattern_lane" && $pin eq "scan_in\[$chain\]"} {
+            lappend found [list lane $inst]
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            if {[$iterm isInputSignal]} {
+                foreach iterm_out [$inst getITerms] {
+                    if {[$iterm_out isOutputSignal] && [$iterm_out getNet] ne "NULL"} {
+                        lappend found {*}[scan_sinks [$iterm_out getNet] $chain]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+if {$stage eq "place"} {
+    set clk_flops {}
+    foreach cell [all_registers -clock clk -edge_triggered -cells] {
+        lappend clk_flops [[sta::sta_to_db_inst $cell] getName]
+    }
+    set pclk_flops {}
+    foreach cell [all_registers -clock pclk -edge_triggered -cells] {
+        lappend pclk_flops [[sta::sta_to_db_inst $cell] getName]
+    }
+    set on_chain {}
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set flops {}
+        set lanes_passed {}
+        set reached 0
+        while {$net ne "NULL" && !$reached} {
+            set sinks [scan_sinks $net $chain]
+            if {[llength $sinks] != 1} {
+                fail "chain $chain branches or stops after [llength $flops] flops ([llength $sinks] sinks)"
+                break
+            }
+            lassign [lindex $sinks 0] kind object
+            switch $kind {
+                port {
+                    set reached 1
+                }
+                flop {
+                    lappend flops [$object getName]
+                    set net [[$object findITerm Q] getNet]
+                }
+                lane {
+                    lappend lanes_passed [$object getName]
+                    set net [[$object findITerm "scan_out\[$chain\]"] getNet]
+                }
+            }
+        }
+        if {!$reached} {
+            fail "chain $chain does not reach scan_out\[$chain\]"
+        }
+        set domain [expr {$chain == 7 ? $pclk_flops : $clk_flops}]
+        foreach flop $flops {
+            if {$flop ni $domain} {
+                fail "chain $chain holds $flop of the other clock"
+            }
+        }
+        if {[llength $flops] > 0 && [string match *stage1* [lindex $flops end]]} {
+            fail "chain $chain ends on the synchronizer stage [lindex $flops end]"
+        }
+        set expected {}
+        if {$chain < 7} {
+            set expected [lmap lane $lanes {$lane getName}]
+        }
+        if {$lanes_passed ne $expected} {
+            fail "chain $chain passes the lanes {$lanes_passed}"
+        }
+        lappend on_chain {*}$flops
+        puts "Chain $chain: [llength $flops] top flops, lanes {$lanes_passed}"
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] ne "NULL" && [$inst getName] ni $on_chain} {
+            fail "[$inst getName] is on no chain"
+        }
+    }
+}
+
+if {$failures > 0} {
+    puts "Top floorplan check: $failures failures"
+    exit 1
+}
+puts "Top floorplan check passed"
