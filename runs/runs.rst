@@ -46,3 +46,12 @@ tree, so it is left out of placement rows. Area is the die.
      - not run
      - not run
      - 1.082 (830 x 1304.10 um)
+   * - ``top-place-1``
+     - top
+     - detailed placement, lanes as macros (views of ``lane-place-2``)
+     - +0.095
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 5.861 (4190.88 x 1398.60 um)

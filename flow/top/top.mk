@@ -63,3 +63,8 @@ top-check-floorplan: top-place
 
 top-early: top-place
 	signoff run signoff/vattern_top.toml --early $(TOP_RESULTS)/3_place.odb -j $(TOP_THREADS) --out $(TOP_WORK)/early
+
+.PHONY: top-picture
+top-picture: top-place
+	PICTURE_DB=$(CURDIR)/$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$(CURDIR)/$(TOP_WORK)/vattern_top_place.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/common/picture.tcl
