@@ -81,3 +81,55 @@ lane-clean:
 ifneq ($(wildcard flow/top/top.mk),)
 include flow/top/top.mk
 endif
+
+# OWN CHECKS
+.PHONY: lane-check-sram-pins top-check-sram-pins check-sram-pins-bad reset-xcheck reset-xcheck-bad
+lane-check-sram-pins: lane-place
+	CHECK_DB=$(LANE_PLACED) openroad -exit -no_init -log $(LANE_WORK)/check_sram_pins.log scripts/check_sram_pins.tcl
+
+top-check-sram-pins: top-place
+	CHECK_DB=$(TOP_RESULTS)/3_place.odb openroad -exit -no_init -log $(TOP_WORK)/check_sram_pins.log scripts/check_sram_pins.tcl
+
+# The check must fail when one SRAM pin register is given a live reset in its copy of the database.
+check-sram-pins-bad: lane-place
+	@if CHECK_BREAK=1 CHECK_DB=$(LANE_PLACED) openroad -exit -no_init \
+	    -log $(LANE_WORK)/check_sram_pins_bad.log scripts/check_sram_pins.tcl; then \
+	    echo "check_sram_pins passed a reset SRAM pin register"; exit 1; \
+	fi
+	@echo "check_sram_pins failed on the reset SRAM pin register, as it must"
+
+reset-xcheck:
+	scripts/reset_xcheck.sh
+
+# The check must fail when no reset is applied.
+reset-xcheck-bad:
+	@if scripts/reset_xcheck.sh +no_reset > /dev/null; then \
+	    echo "reset_xcheck passed without a reset"; exit 1; \
+	fi
+	@echo "reset_xcheck failed without a reset, as it must"
+
+# FUNCTION
+FUNCTION_THREADS := 8
+.PHONY: top-function lane-function
+top-function:
+	signoff run signoff/vattern_top.toml --only lock,design,bench,mutants -j $(FUNCTION_THREADS) --out build/function/top
+
+lane-function:
+	signoff run signoff/vattern_lane.toml --only lock,design,bench,mutants -j $(FUNCTION_THREADS) --out build/function/lane
+
+# CONTINUOUS INTEGRATION
+# The function checks and the flow run side by side: 8 and 6 threads.
+.PHONY: ci ci-function ci-flow
+ci-function:
+	$(MAKE) -j1 top-function
+	$(MAKE) -j1 lane-function
+	$(MAKE) -j1 reset-xcheck
+	$(MAKE) -j1 reset-xcheck-bad
+
+ci-flow:
+	$(MAKE) -j1 ci-lane
+	$(MAKE) -j1 lane-check-floorplan-bad lane-check-sram-pins check-sram-pins-bad
+	$(MAKE) -j1 top-check-floorplan top-check-sram-pins top-early
+
+ci:
+	$(MAKE) -j2 ci-function ci-flow

@@ -71,7 +71,8 @@
   "model": "model/vattern_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "vattern_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -183,7 +183,7 @@ class Readout:
         self.frames.append([start, invalid, event, self.bunch or 0, words])
 
     def finish(self):
-        """Headers and words; the drop flag goes to the first header loaded after a drop."""
+        """Headers and words. The drop flag goes to the first header loaded after a drop."""
         flagged = set()
         for drop in self.drops:
             later = [n for n, frame in enumerate(self.frames) if frame[0] > drop]

@@ -9,6 +9,10 @@ gds = "build/lane/results/ihp-sg13g2/vattern_lane/base/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The bench runs the whole top around the lane, latency buffer included
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vattern_lane_func.sdc"]

@@ -1913,9 +1913,31 @@ module vattern_tb;
     // Accepts on the strobes around a fault
     for (int i = 0; i < 10; i++)
       strobe_fault(gaps[i % 5], i % 3, 1);
+
+    // One accept per fault, so that sixteen faults in a row reach every derandomizer entry with short
+    // crossings between the target and the accept
+    accept_permille = 0;
+    wait_crossings(8);
+    for (int i = 0; i < 48; i++) begin
+      strobe_plan_t plan;
+      plan.l0a = 0;
+      plan.bcr = 0;
+      plan.ecr = 0;
+      plan.gap = (i < 16) ? 2 : 1;
+      strobe_plan.push_back(plan);
+      if (i >= 16) begin
+        plan.gap = (i < 32) ? 1 : 2;
+        strobe_plan.push_back(plan);
+      end
+      plan.gap = 3;
+      strobe_plan.push_back(plan);
+      plan.l0a = 1;
+      strobe_plan.push_back(plan);
+      wait_crossings(TAPS + 6);
+    end
     expect_register(STROBE_ERRORS, 32'(strobe_errors_expected));
-    if (strobe_errors_expected != 16)
-      error($sformatf("bench: %0d strobe faults injected, 16 planned", strobe_errors_expected));
+    if (strobe_errors_expected != 96)
+      error($sformatf("bench: %0d strobe faults injected, 96 planned", strobe_errors_expected));
     wait_crossings(10);
     drain_readout();
     final_checks();
