@@ -26,8 +26,8 @@ the bench run or flow run that covers it. Bench runs are named by their
      - Depth of 18 cycles, stages added in threes. The strobe and valid bits
        travel with the energies and step ``eng_sof``, ``eng_valid`` and the
        write pointer.
-     - ``workload`` (latency of all 12 channels), ``strobe`` (faults in
-       mid-stream, every crossing checked)
+     - ``workload`` (latency of all 12 channels), ``strobes`` and
+       ``short_crossing`` (faults in mid-stream, every crossing checked)
    * - S2
      - Settings kept in ``pclk`` and copied to ``clk`` diverge when one reset
        acts alone. A short ``presetn`` during a coefficient read let a stale
@@ -53,7 +53,7 @@ the bench run or flow run that covers it. Bench runs are named by their
      - serious
      - Derandomizer of 16 entries with event and bunch numbers, words read
        when the frame is sent, drops counted and flagged.
-     - ``readout``
+     - ``readout``, ``drops``
    * - S5
      - Reading all three buffer SRAMs at once met a write. A latency below the
        pipeline depth read a word 512 crossings old. Accepts just after a reset
@@ -63,7 +63,7 @@ the bench run or flow run that covers it. Bench runs are named by their
      - SRAM ``j`` read only in a phase in which it is not written.
        ``L0_LATENCY`` from 6 to 517, other values refused. Flags for
        overwritten and invalid targets.
-     - ``latency_range``, ``readout``
+     - ``readout`` (6 and 517 read, 5 and 518 refused), ``drops``
    * - S6
      - The run flag reaches lane 3 several cycles after a command from the
        east, so a write could reach a lane that still reads its SRAMs, and a
@@ -72,8 +72,8 @@ the bench run or flow run that covers it. Bench runs are named by their
      - Commands accepted only after ``RUN`` has been 0 for 16 cycles, refused
        with ``PSLVERR`` otherwise. An access ends with the lane's answer, so
        ``RUN`` never meets a command in flight. Lanes answer in a fixed time.
-     - ``coef`` (a command in every cycle around a run change), RTL assertion
-       that no lane SRAM is written with its run flag set
+     - ``coefficients``, ``run_control``, and an RTL assertion in the lane that
+       no SRAM is written with its run flag set
    * - S7
      - The 784 um wide latency SRAMs stacked unturned forced an 830 um east
        region, and the top reached only about 38% utilization within a 3:1
@@ -82,7 +82,7 @@ the bench run or flow run that covers it. Bench runs are named by their
      - The three 512x64 SRAMs are turned a quarter turn and placed side by
        side in an east region of about 700 um, with a macro grid of Metal5
        straps along their turned supply pins.
-     - Top floorplan run (utilization and aspect figures in runs/)
+     - Run ``top-place-1`` (3.00:1, 54.6%) and the top floorplan check
    * - S8
      - Hold was checked at the fast corner only. An SRAM address hold repaired
        there failed at the slow corner by 50 ps, because SRAM hold grows faster
@@ -102,18 +102,18 @@ the bench run or flow run that covers it. Bench runs are named by their
      - minor
      - Both are held at zero while the run bit is 0, and ``eng_valid`` waits
        for a full history.
-     - ``run``
+     - ``run_control``
    * - M3
      - The first strobe after reset counted as an error.
      - minor
      - It locks the counter without counting.
-     - ``strobe``
+     - ``strobes``
    * - M4
      - The platform's 40 um halo does not fit the 50 um band or the 23 um side
        gaps in the lane.
      - minor
      - Halos are set by the floorplan script.
-     - Lane floorplan run and the floorplan check
+     - Run ``lane-place-1`` and the lane floorplan check
    * - R1
      - Strobes at cycles 0, 3, 6 and 8 re-lock the counter. With the run flag
        still high, the slot 0 sample of cycle 8 meets the recurrence result of
@@ -122,7 +122,8 @@ the bench run or flow run that covers it. Bench runs are named by their
      - The crossing that begins with a strobe error carries run bit 0, so the
        lanes clear their histories, ``eng_valid`` waits for the refill, and
        older buffer targets are flagged invalid.
-     - ``strobe``
+     - ``strobes``, ``short_crossing`` (which first failed: the words of the
+       crossing cut short left valid, fixed in the lane)
    * - R2
      - ``presetn`` during an APB write cleared the held address and data while
        the ``clk`` side was taking them, which could leave a setting with
@@ -139,4 +140,6 @@ the bench run or flow run that covers it. Bench runs are named by their
      - serious
      - Registers on SRAM pins have no asynchronous reset, and the enables are
        cleared through D from a reset synchronized on both edges.
-     - ``reset_clk`` (coefficients read back after a reset in mid-run)
+     - ``reset_clk`` (coefficients read back after a reset in mid-run) and the
+       SRAM pin check on both placed levels; RTL simulation cannot show the
+       damage itself

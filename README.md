@@ -1,0 +1,99 @@
+# Vattern-DSP
+
+Vattern-DSP is the 12-channel pulse deconvolution and energy-unfolding block of a
+tile-calorimeter readout ASIC, in IHP SG13G2 at 120.24 MHz. Every 40.08 MHz bunch
+crossing it takes 12 ADC samples with their gain bits, subtracts pedestals, scales
+the gain, runs a 5-tap FIR deconvolution and a two-term unfolding recurrence per
+channel, and sends 12 signed 16-bit energies east, three cycles per crossing. A
+latency buffer of 512 crossings serves level-0 accepts as readout frames. The block
+is four instances of one hardened lane partition (`vattern_lane`, three channels
+each) under a top level (`vattern_top`) with input capture, the latency buffer,
+the framer, the readout and an APB register file.
+
+![Top level after placement, run top-place-1](runs/top_place_1.png)
+
+The top after placement (run `top-place-1`): the west strip, the four lanes with
+40 um channels, and the east region with the three latency SRAMs turned.
+
+## Targets and results
+
+The design is **not signed off**. Both levels are placed; nothing after placement
+has been run, so no level has a routed database, GDS or a full `signoff run`.
+
+| Target (requirements) | Measured | Run | Commit |
+|---|---|---|---|
+| 12 energies per crossing, 4.0 per cycle | 4.0 | bench `workload` | `90f99b7` |
+| Latency at most 27 cycles | 18 cycles | bench `workload` | `90f99b7` |
+| Latency equal for all 12 channels | spread 0 | bench `workload` | `90f99b7` |
+| Setup at 8.316 ns, slow corner, lane | WNS +0.34 ns after placement (not routed) | `lane-place-2` | `90f99b7` |
+| Setup at 8.316 ns, slow corner, top | WNS +0.095 ns after placement (not routed) | `top-place-1` | `062809a` |
+| Hold at both corners | not judged (no clock tree yet) | | |
+| Lane starting utilization 52% | 52.00% | `lane-place-2` | `90f99b7` |
+| Top 3:1 outline, 54% starting utilization | 4190.88 x 1398.60 um (3.00:1), 54.6% | `top-place-1` | `062809a` |
+| Channels at most 40 um | 39.76 um | `top-place-1` | `062809a` |
+| Cells: 17,000 per lane, 13,000 top | 18,263 logic cells per lane (TAPS 5), 6,488 top | `lane-synth-taps`, `top-place-1` | `90f99b7`, `062809a` |
+| Static IR drop 3% (1.5% per level) | not run | | |
+| TopMetal2 spacing (TM2.bR) | held by construction, not measured | | |
+| Flat timing with extracted parasitics | not run | | |
+
+Bench figures come from `signoff run signoff/vattern_top.toml --only design,bench`.
+Placement slack is on placement-estimated parasitics with ideal clocks, scan flops,
+clock gates, 5% derates and 250 ps uncertainty. The run records are in `runs/`.
+
+## Status
+
+Closed:
+
+- Specification, interface and review table (`doc/`).
+- Bit-exact model (`model/`), full RTL (`rtl/`) and the self-checking bench
+  (`tb/`, ten runs). The bench passes on both levels. Coverage of the top is 100%
+  of lines and branches. Top mutants: 29 of 30 and 19 of 20 caught.
+- Constraints for both levels and modes (`constraints/`), the flow hooks
+  (`flow/`), scan replacement and eight chains, and both levels placed on the
+  designed floorplan.
+
+Open:
+
+- Lane mutants catch 24 of 30 (bar 26); better tests are being added.
+- Clock trees, routing, GDS, hand-off views, full sign-off, flat timing, IR
+  drop, the scan shift simulation and the bus plan's segment slack.
+- Electrical misses before the tree at the top (latency SRAM `A_DOUT` load,
+  three buffers over fanout 8), listed in `runs/top-place-1.rst`.
+- The locked planned cell counts (34,000 lane, 26,000 top) are twice the
+  requirements' estimates; listed in `signoff/pending`.
+
+## Use
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs `signoff run --only lock,design,bench,mutants` on both levels, the
+four-state reset simulation, the lane and top flows through placement with their
+checks (unconstrained endpoints, unmatched constraints, legal macros, connected
+supplies, floorplan and scan targets, SRAM pin registers), each own check once on
+a bad input, and `signoff run --early` on both placed levels.
+
+Other targets: `make lane-place`, `make top-place`, `make top-timing`,
+`make lane-picture`, `make top-picture`. Each flow stage reruns only when the
+content of its inputs changes.
+
+## Tools
+
+- `signoff`, the machine's sign-off command, which is the project's sign-off.
+  Only SIGNOFF PASS counts as signed off.
+- OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys, Verilator,
+  Icarus Verilog and KLayout.
+- The IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`, with its SRAM macros.
+
+## Own checks
+
+These cover what `signoff` does not measure.
+
+| Script | Checks | Seen failing on |
+|---|---|---|
+| `scripts/check_floorplan.tcl` | lane outline, utilization, SRAM places and orientation, halos, pin sides and slot heights, supply pins, 7 chains, layers | a copy with taps A turned (`make lane-check-floorplan-bad`) |
+| `scripts/check_lane_flow.tcl` | unconstrained endpoints, unmatched constraints, legal placement, connected supplies | the first lane SDC, which left `rst_n` unconstrained (`runs/lane-place-1.rst`) |
+| `scripts/check_top_floorplan.tcl` | top outline, lanes and channels, SRAM orientation, keep-outs, pin sides, 8 chains | the 2.78:1 outline of the TAPS 7 lane (`runs/top-place-1.rst`) |
+| `scripts/check_sram_pins.tcl` | every SRAM pin register free of asynchronous reset | a copy with one such reset reconnected (`make check-sram-pins-bad`) |
+| `scripts/reset_xcheck.sh` | no control output unknown after reset (Icarus, four-state) | a run without reset (`make reset-xcheck-bad`) |
