@@ -57,6 +57,7 @@ module vattern_tb;
   wire  [63:0]  ro_data;
   wire          ro_valid;
   logic         ro_ready = 1'b1;
+  logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
   wire          ro_last;
   logic         apb_psel = 1'b0;
@@ -95,7 +96,7 @@ module vattern_tb;
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
-    .scan_en     (1'b0),
+    .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (8'd0),
     .scan_out    (scan_out)
@@ -234,6 +235,8 @@ module vattern_tb;
   longint      x_history[CHANNELS][TAPS];
   longint      energy_1[CHANNELS];
   longint      energy_2[CHANNELS];
+  int          fir_high_count = 0;
+  int          fir_low_count = 0;
 
   function automatic longint saturate(longint value, int width);
     longint high = (longint'(1) <<< (width - 1)) - 1;
@@ -295,6 +298,8 @@ module vattern_tb;
     for (int k = 0; k < TAPS; k++)
       sum += longint'($signed(taps_word[14 * k +: 14])) * x_history[c][k];
     fir = saturate((sum + 2048) >>> 12, 20);
+    fir_high_count += (fir == 524287);
+    fir_low_count += (fir == -524288);
     unfolded = saturate(fir - ((a1 * energy_1[c] + a2 * energy_2[c] + 8192) >>> 14), 16);
     energy_2[c] = energy_1[c];
     energy_1[c] = unfolded;
@@ -468,6 +473,7 @@ module vattern_tb;
   bit          reset_seen = 0;
   int          reset_edge = NEVER;
   int          release_edge = -100;
+  bit          outputs_unchecked = 0;     // from scan_en rising until both resets
   bit          locked = 0;
   int          phase = 0;
   int          last_strobe_edge = 0;
@@ -743,7 +749,7 @@ module vattern_tb;
 
   function automatic void check_energies();
     int i = cycle % 64;
-    if (!reset_seen)
+    if (!reset_seen || outputs_unchecked)
       return;
     if (eng_sof)
       dut_word = 0;
@@ -951,7 +957,7 @@ module vattern_tb;
   endfunction
 
   function automatic void check_readout();
-    if (!reset_seen)
+    if (!reset_seen || outputs_unchecked)
       return;
     if (!ro_ready)
       last_ready_low_edge = cycle;
@@ -1587,7 +1593,96 @@ module vattern_tb;
     set_latency(6);
   endtask
 
+  // Pedestal 0 and gain scale 4095 drive x to its positive limit for half of the samples, and taps of one
+  // sign per gain bit then carry the FIR sum past the 20-bit limit in both directions.
+  task automatic fir_saturation_run();
+    int           lane = random_below(4);
+    logic [127:0] taps;
+    bit           refused;
+
+    wait_cycles(COMMAND_QUIET_CYCLES + 4);
+    for (int slot = 0; slot < 3; slot++)
+      for (int gain = 0; gain < 2; gain++) begin
+        int address = datapath_address(lane, slot, gain);
+        taps = '0;
+        for (int k = 0; k < TAPS; k++)
+          taps[14 * k +: 14] = gain ? 14'h2000 : 14'h1fff;
+        coefficient_write(lane, 0, address, taps[63:0], refused);
+        if (!refused)
+          coefficient_write(lane, 1, address, taps[127:64], refused);
+        if (!refused)
+          coefficient_write(lane, 2, address, 64'd0, refused);
+        if (!refused)
+          coefficient_write(lane, 3, 4 + 2 * slot + gain, 64'd4095, refused);
+        if (refused)
+          error("saturation coefficients refused");
+      end
+
+    fir_high_count = 0;
+    fir_low_count = 0;
+    set_run(1);
+    wait_crossings(TAPS + 16);
+    set_run(0);
+    wait_crossings(8);
+    if (fir_high_count == 0 || fir_low_count == 0)
+      error($sformatf("bench: FIR output reached its upper limit %0d times and its lower limit %0d times",
+                      fir_high_count, fir_low_count));
+  endtask
+
+  // scan_en is held for 2400 cycles, more than the longest chain, so that a scan netlist has shifted 0 into
+  // every SRAM pin register when scan_en falls. presetn ends the command, which a scan netlist never answers.
+  task automatic command_in_shift(input int target);
+    int          lane = random_below(4);
+    int          address = datapath_address(lane, random_below(3), random_below(2));
+    logic [63:0] old_word = word_of(lane, target, address);
+    logic [63:0] value;
+    bit          refused;
+
+    wait_cycles(COMMAND_QUIET_CYCLES + 4);
+    load_command(lane, target, address, ~old_word, 1);
+    test_mode = 1'b1;
+    wait_cycles(2);
+    outputs_unchecked = 1;
+    scan_en = 1'b1;
+    wait_cycles(2400);
+
+    fork
+      begin
+        logic [31:0] unused;
+        bit          slave_error;
+        apb_transfer(1, COEF_COMMAND, 32'd1, unused, slave_error);
+      end
+      begin
+        wait_pclk(100);
+        scan_en = 1'b0;
+        wait_cycles(2);
+        test_mode = 1'b0;
+        wait_cycles(2);
+        outputs_unchecked = 0;
+        fork
+          pulse_clk_reset(RST_MIN_CYCLES);
+          pulse_apb_reset(PRESET_MIN_CYCLES);
+        join
+      end
+    join
+    @(posedge pclk);
+    access_after_clk_reset(1);
+    coef_address_copy = 32'hffff_ffff;
+    wdata_lo_copy = 32'hffff_ffff;
+    wdata_hi_copy = 32'hffff_ffff;
+    bcr_request = 1;
+
+    wait_cycles(COMMAND_QUIET_CYCLES + 8);
+    coefficient_read(lane, target, address, value, refused);
+    if (refused)
+      error("coefficient read after shift refused");
+    else if (value !== old_word)
+      error($sformatf("lane %0d target %0d address %0d reads %h after a command during shift, held %h", lane,
+                      target, address, value, old_word));
+  endtask
+
   task automatic test_coefficients();
+    int          register_addresses[9] = '{0, 1, 2, 4, 5, 6, 7, 8, 9};
     logic [63:0] value;
     bit          refused;
 
@@ -1607,6 +1702,14 @@ module vattern_tb;
           if (gain_shadow[lane][slot][gain] > 400 || gain_shadow[lane][slot][gain] < 16) begin
             coefficient_write(lane, 3, 4 + 2 * slot + gain, 64'(16 + random_below(384)), refused);
           end
+
+    // Register aliases, bits 4 to 7 spread over the lanes
+    for (int lane = 0; lane < 4; lane++)
+      foreach (register_addresses[i]) begin
+        coefficient_write(lane, 3, register_addresses[i] | (16 << ((lane + i) % 4)), random64(), refused);
+        if (refused)
+          error("lane register write refused");
+      end
 
     // Walking address bits, then random words, in every SRAM of every lane
     for (int lane = 0; lane < 4; lane++)
@@ -1628,6 +1731,9 @@ module vattern_tb;
     for (int lane = 3; lane >= 0; lane--)
       for (int address = 15; address >= 0; address--)
         check_coefficient(lane, 3, address);
+    for (int lane = 0; lane < 4; lane++)
+      foreach (register_addresses[i])
+        check_coefficient(lane, 3, register_addresses[i] | (16 << ((lane + i) % 4)));
     check_all_coefficients();
 
     // A short run on these words, then rst_n in mid-run
@@ -1660,7 +1766,13 @@ module vattern_tb;
     accept_permille = 150;
     wait_crossings(30);
     set_run(0);
+    accept_permille = 0;
     wait_crossings(8);
+    drain_readout();
+
+    fir_saturation_run();
+    for (int target = 0; target < 3; target++)
+      command_in_shift(target);
     drain_readout();
     final_checks();
   endtask
