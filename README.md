@@ -47,14 +47,14 @@ Closed:
 - Specification, interface and review table (`doc/`).
 - Bit-exact model (`model/`), full RTL (`rtl/`) and the self-checking bench
   (`tb/`, ten runs). The bench passes on both levels. Coverage of the top is 100%
-  of lines and branches. Top mutants: 29 of 30 and 19 of 20 caught.
+  of lines and branches. Mutants caught: top 29 of 30 and 19 of 20, lane 28 of
+  30 and 19 of 20.
 - Constraints for both levels and modes (`constraints/`), the flow hooks
   (`flow/`), scan replacement and eight chains, and both levels placed on the
   designed floorplan.
 
 Open:
 
-- Lane mutants catch 24 of 30 (bar 26); better tests are being added.
 - Clock trees, routing, GDS, hand-off views, full sign-off, flat timing, IR
   drop, the scan shift simulation and the bus plan's segment slack.
 - Electrical misses before the tree at the top (latency SRAM `A_DOUT` load,
