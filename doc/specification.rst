@@ -436,6 +436,24 @@ Top
   so their macro grid lays Metal5 straps along them. The first estimate was
   4.26 mm by 1.42 mm, which is solved again from the first synthesis.
 
+Derivation
+  The outline scripts solve both levels from the synthesized cell area. The
+  figures below are those of runs ``lane-place-2`` and ``top-place-1``.
+
+  * Lane: 274,531 um2 of cells (tie cells included) and 279,542 um2 of SRAMs
+    need a core of 1,065,525 um2 at 52%. At a core width of 824.16 um this is
+    1292.8 um of core height, and the die is 830 x 1304.10 um with the core
+    margins.
+  * Top: 176,946 um2 of cells and 450,307 um2 of latency SRAMs need 1,161,978 um2
+    of free core at 54%. The height is set by the lane (1304.10 um) plus the
+    north band (56.7 um) and the core margins, 1398.60 um. A width of three
+    times the height, 4190.88 um, leaves an east region of 660.6 um after the
+    50 um west strip, four lanes and three 39.76 um channels. The free core is
+    then the planned 54%.
+  * The three latency SRAMs turned take 3 x 191.34 = 574 um of the east
+    region's width. Unturned they would need 784.48 um plus margins, and the
+    die could not be 3:1 at 54%.
+
 Pins
   West: ``adc_*``, ``scan_in[7:0]``. North, from west to east: ``ttc_strobe``,
   ``ttc_l0a``, ``ttc_bcr``, ``ttc_ecr`` at the west end, ``clk``, ``rst_n``,
