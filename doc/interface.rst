@@ -181,11 +181,14 @@ Readout header word
      * - Bits
        - Field
      * - 63
-       - Drop: an accept was dropped since the previous header
+       - Drop: an accept was dropped since the previous header was loaded
+         into ``ro_data``
      * - 62
        - Overwritten: a word of the target was written again before it was read
      * - 61
-       - Invalid target: the target's energies were not valid when written
+       - Invalid target: the target does not lie in the latest stretch of
+         valid crossings, judged at the accept (before the last reset, run
+         start or restart after a strobe fault, or a crossing cut short)
      * - 60:48
        - 0
      * - 47:24
@@ -361,7 +364,8 @@ register, ends with ``PSLVERR`` and changes nothing.
      - ro
      - 0x2
      - ``[0]`` phase counter locked, ``[1]`` coefficient commands accepted,
-       ``[8:4]`` derandomizer entries in use
+       ``[8:4]`` derandomizer entries in use (an entry is in use from its accept
+       until its last energy word is loaded into ``ro_data``)
    * - 0x08
      - ``L0_LATENCY``
      - rw
