@@ -77,6 +77,45 @@ lane-picture: lane-place
 lane-clean:
 	rm -rf $(addprefix $(LANE_WORK)/,results logs objects reports stamps early)
 
+# LANE BACK END
+# The stages after placement read backend.mk, which adds the routing and fill
+# settings to config.mk.
+LANE_BACKEND_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/lane/backend.mk \
+    WORK_HOME=$(CURDIR)/$(LANE_WORK) NUM_CORES=$(THREADS)
+LANE_CTS_INPUTS := $(LANE_STAMPS)/place flow/lane/backend.mk flow/common/post_cts.tcl
+LANE_GLOBAL_ROUTE_INPUTS := $(LANE_STAMPS)/cts flow/lane/port_diodes.tcl
+LANE_ROUTE_INPUTS := $(LANE_STAMPS)/global_route
+LANE_FINAL_INPUTS := $(LANE_STAMPS)/route
+
+.PHONY: lane-cts lane-global-route lane-route lane-final
+lane-cts: lane-place
+	$(call run_stage,$(LANE_STAMPS)/cts,$(LANE_CTS_INPUTS),$(THREADS),$(LANE_RESULTS)/4_cts.odb,\
+	    $(LANE_BACKEND_FLOW) clean_cts && $(LANE_BACKEND_FLOW) do-cts)
+
+lane-global-route: lane-cts
+	$(call run_stage,$(LANE_STAMPS)/global_route,$(LANE_GLOBAL_ROUTE_INPUTS),$(THREADS),$(LANE_RESULTS)/5_1_grt.odb,\
+	    $(LANE_BACKEND_FLOW) clean_route && $(LANE_BACKEND_FLOW) do-5_1_grt)
+
+lane-route: lane-global-route
+	$(call run_stage,$(LANE_STAMPS)/route,$(LANE_ROUTE_INPUTS),$(THREADS),$(LANE_RESULTS)/5_route.odb,\
+	    $(LANE_BACKEND_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+lane-final: lane-route
+	$(call run_stage,$(LANE_STAMPS)/final,$(LANE_FINAL_INPUTS),$(THREADS),$(LANE_RESULTS)/6_final.gds,\
+	    $(LANE_BACKEND_FLOW) do-finish && $(LANE_BACKEND_FLOW) do-gds)
+
+# Timing of one stage's database at both corners: make lane-timing LANE_TIMING_STAGE=5_1_grt
+LANE_TIMING_STAGE ?= 6_final
+.PHONY: lane-timing
+lane-timing:
+	LANE_DB=$(LANE_RESULTS)/$(LANE_TIMING_STAGE).odb LANE_SDC=flow/lane/vattern_lane.sdc LANE_CONSTRAINTS=constraints \
+	    openroad -exit -no_init -threads $(THREADS) -log $(LANE_WORK)/timing_$(LANE_TIMING_STAGE).log flow/lane/report_timing.tcl
+
+.PHONY: lane-route-picture
+lane-route-picture: lane-final
+	PICTURE_DB=$(CURDIR)/$(LANE_RESULTS)/6_final.odb PICTURE_PNG=$(CURDIR)/$(LANE_WORK)/vattern_lane_route.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/common/picture.tcl
+
 # TOP
 ifneq ($(wildcard flow/top/top.mk),)
 include flow/top/top.mk
@@ -107,6 +146,21 @@ reset-xcheck-bad:
 	    echo "reset_xcheck passed without a reset"; exit 1; \
 	fi
 	@echo "reset_xcheck failed without a reset, as it must"
+
+.PHONY: lane-scan-sim top-scan-sim scan-sim-bad
+lane-scan-sim: lane-place
+	scripts/scan_shift_sim.sh build/scan_sim/lane $(LANE_PLACED)
+
+# The lanes inside the top are simulated from the database that their views were written from.
+top-scan-sim: top-place
+	scripts/scan_shift_sim.sh build/scan_sim/top $(TOP_RESULTS)/3_place.odb $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb
+
+# The simulation must fail when two scan inputs are swapped in its copy of the netlist.
+scan-sim-bad: lane-place
+	@if scripts/scan_shift_sim.sh --break build/scan_sim/bad $(LANE_PLACED) > /dev/null; then \
+	    echo "scan_shift_sim passed swapped scan inputs"; exit 1; \
+	fi
+	@echo "scan_shift_sim failed on the swapped scan inputs, as it must"
 
 # FUNCTION
 FUNCTION_THREADS := 8

@@ -293,7 +293,10 @@ Coefficient commands
   lane answers on the response chain after a fixed number of cycles, writes
   too. The APB access ends when the answer arrives, so no command is ever
   outstanding when the next access starts, and setting ``RUN`` never meets a
-  command in flight.
+  command in flight. Note that one APB access through the handshake takes
+  longer than 16 ``clk`` cycles, so a command written right after ``RUN`` was
+  cleared already finds the window over. The rule guards the lanes but cannot
+  be reached from APB alone.
 
 Memories
 --------
