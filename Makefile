@@ -83,7 +83,7 @@ lane-clean:
 LANE_BACKEND_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/lane/backend.mk \
     WORK_HOME=$(CURDIR)/$(LANE_WORK) NUM_CORES=$(THREADS)
 LANE_CTS_INPUTS := $(LANE_STAMPS)/place flow/lane/backend.mk flow/common/post_cts.tcl
-LANE_GLOBAL_ROUTE_INPUTS := $(LANE_STAMPS)/cts flow/lane/port_diodes.tcl
+LANE_GLOBAL_ROUTE_INPUTS := $(LANE_STAMPS)/cts flow/lane/pre_global_route.tcl
 LANE_ROUTE_INPUTS := $(LANE_STAMPS)/global_route
 LANE_FINAL_INPUTS := $(LANE_STAMPS)/route
 
@@ -184,6 +184,7 @@ ci-flow:
 	$(MAKE) -j1 ci-lane
 	$(MAKE) -j1 lane-check-floorplan-bad lane-check-sram-pins check-sram-pins-bad
 	$(MAKE) -j1 top-check-floorplan top-check-sram-pins top-early
+	$(MAKE) -j1 lane-scan-sim scan-sim-bad top-scan-sim
 
 ci:
 	$(MAKE) -j2 ci-function ci-flow
