@@ -45,9 +45,9 @@ the bench run or flow run that covers it. Bench runs are named by their
      - serious
      - ``reset_sync`` passes its pin through while ``test_mode`` is 1. The SRAM
        wrappers hold ``A_MEN`` low while ``scan_en`` is 1.
-     - ``coefficients`` (a coefficient write during shift leaves every lane
-       SRAM word unchanged, on RTL). The scan shift simulation through every
-       chain of the netlist is not written yet.
+     - Scan shift simulation through every chain of the placed lane and top
+       (every ``A_MEN`` low throughout), and ``coefficients`` (a coefficient
+       write during shift leaves every lane SRAM word unchanged, on RTL)
    * - S4
      - Accepts on consecutive crossings outrun a four-word frame, and the plan
        had no defined overflow.

@@ -56,7 +56,7 @@ Closed:
 Open:
 
 - Clock trees, routing, GDS, hand-off views, full sign-off, flat timing, IR
-  drop, the scan shift simulation and the bus plan's segment slack.
+  drop and the bus plan's segment slack.
 - Electrical misses before the tree at the top (latency SRAM `A_DOUT` load,
   three buffers over fanout 8), listed in `runs/top-place-1.rst`.
 - The locked planned cell counts (34,000 lane, 26,000 top) are twice the
@@ -69,7 +69,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run --only lock,design,bench,mutants` on both levels, the
-four-state reset simulation, the lane and top flows through placement with their
+four-state reset simulation, the scan shift simulation, the lane and top flows
+through placement with their
 checks (unconstrained endpoints, unmatched constraints, legal macros, connected
 supplies, floorplan and scan targets, SRAM pin registers), each own check once on
 a bad input, and `signoff run --early` on both placed levels.
@@ -96,4 +97,5 @@ These cover what `signoff` does not measure.
 | `scripts/check_lane_flow.tcl` | unconstrained endpoints, unmatched constraints, legal placement, connected supplies | the first lane SDC, which left `rst_n` unconstrained (`runs/lane-place-1.rst`) |
 | `scripts/check_top_floorplan.tcl` | top outline, lanes and channels, SRAM orientation, keep-outs, pin sides, 8 chains | the 2.78:1 outline of the TAPS 7 lane (`runs/top-place-1.rst`) |
 | `scripts/check_sram_pins.tcl` | every SRAM pin register free of asynchronous reset | a copy with one such reset reconnected (`make check-sram-pins-bad`) |
+| `scripts/scan_shift_sim.sh` | a pattern through every scan chain of the placed lane and top, every SRAM `A_MEN` low in shift | a copy with two scan inputs swapped (`make scan-sim-bad`) |
 | `scripts/reset_xcheck.sh` | no control output unknown after reset (Icarus, four-state) | a run without reset (`make reset-xcheck-bad`) |
