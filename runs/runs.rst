@@ -55,3 +55,12 @@ tree, so it is left out of placement rows. Area is the die.
      - not run
      - not run
      - 5.861 (4190.88 x 1398.60 um)
+   * - ``lane-route-1``
+     - lane
+     - GDS (``6_final``), extracted timing of the project's own report
+     - +1.808
+     - 0
+     - -0.255 slow, -0.101 fast
+     - 0
+     - 0 (router)
+     - 1.082
