@@ -28,3 +28,10 @@ input_ns = [0.0, 4.158]
 output_ns = [0.0, 4.158]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# Scan is inserted by the flow: compared in func, with the shift enable at 0
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "mux-D scan flops and chains are added after synthesis, at the floorplan and after global placement"

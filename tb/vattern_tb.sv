@@ -2504,6 +2504,18 @@ module vattern_tb;
   endtask
 
   // MAIN
+  // Both resets fall before the first clock edge, so a random start state never
+  // reaches the design's assertions. They rise again before bring_up applies the
+  // reset that every test judges from.
+  initial begin
+    #0.1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(2.0 * PCLK_PERIOD);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+  end
+
   initial begin
     string period_text;
     int    watchdog_us = 4000;
