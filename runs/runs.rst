@@ -64,3 +64,12 @@ tree, so it is left out of placement rows. Area is the die.
      - 0
      - 0 (router)
      - 1.082
+   * - ``top-cts-1``
+     - top
+     - clock tree; global route failed
+     - -0.399 (CTS)
+     - -3.63
+     - +0.054 slow, -0.081 fast (CTS)
+     - 42,236
+     - not run
+     - 5.861

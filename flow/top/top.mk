@@ -68,3 +68,48 @@ top-early: top-place
 top-picture: top-place
 	PICTURE_DB=$(CURDIR)/$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$(CURDIR)/$(TOP_WORK)/vattern_top_place.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/common/picture.tcl
+
+# TOP BACK END
+# The stages after placement time the lanes by views of their own, written
+# from a later lane stage than the placement's, so that the lane clock
+# insertion is real. Their folder is apart from the placement's views.
+LANE_BACKEND_SOURCE ?= 4_cts
+TOP_BACKEND_VIEWS := $(TOP_WORK)/lane_views_$(LANE_BACKEND_SOURCE)
+TOP_BACKEND_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/backend.mk \
+    WORK_HOME=$(CURDIR)/$(TOP_WORK) NUM_CORES=$(TOP_THREADS) LANE_VIEWS=$(CURDIR)/$(TOP_BACKEND_VIEWS)
+
+TOP_CTS_INPUTS := $(TOP_STAMPS)/place $(TOP_STAMPS)/backend_views flow/top/backend.mk \
+    flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/move_to_band.tcl
+TOP_GLOBAL_ROUTE_INPUTS := $(TOP_STAMPS)/cts flow/top/pre_global_route.tcl
+
+LANE_STAGE_4_cts := lane-cts
+LANE_STAGE_5_1_grt := lane-global-route
+LANE_STAGE_6_final := lane-final
+
+.PHONY: top-backend-views top-cts top-global-route
+top-backend-views: $(LANE_STAGE_$(LANE_BACKEND_SOURCE))
+	$(call run_stage,$(TOP_STAMPS)/backend_views,$(LANE_RESULTS)/$(LANE_BACKEND_SOURCE).odb flow/top/lane_views.tcl,,$(TOP_BACKEND_VIEWS)/vattern_lane_typ.lib,\
+	    mkdir -p $(TOP_BACKEND_VIEWS) && for corner in slow fast typ; do \
+	        VIEW_CORNER=$$corner VIEW_DIR=$(TOP_BACKEND_VIEWS) LANE_ODB=$(LANE_RESULTS)/$(LANE_BACKEND_SOURCE).odb \
+	        openroad -exit -no_init -log $(TOP_BACKEND_VIEWS)/$$corner.log flow/top/lane_views.tcl || exit 1; done)
+
+top-cts: top-place top-backend-views
+	$(call run_stage,$(TOP_STAMPS)/cts,$(TOP_CTS_INPUTS),$(TOP_THREADS),$(TOP_RESULTS)/4_cts.odb,\
+	    $(TOP_BACKEND_FLOW) clean_cts && $(TOP_BACKEND_FLOW) do-cts)
+
+top-global-route: top-cts
+	$(call run_stage,$(TOP_STAMPS)/global_route,$(TOP_GLOBAL_ROUTE_INPUTS),$(TOP_THREADS),$(TOP_RESULTS)/5_1_grt.odb,\
+	    $(TOP_BACKEND_FLOW) clean_route && $(TOP_BACKEND_FLOW) do-5_1_grt)
+
+# Timing of one back-end stage at both corners: make top-stage-timing TOP_TIMING_STAGE=5_1_grt
+TOP_TIMING_STAGE ?= 4_cts
+.PHONY: top-stage-timing
+top-stage-timing:
+	TOP_DB=$(TOP_RESULTS)/$(TOP_TIMING_STAGE).odb TOP_SDC=flow/top/vattern_top.sdc TOP_FUNC_SDC=constraints/vattern_top_func.sdc \
+	    TOP_LANE_VIEWS=$(TOP_BACKEND_VIEWS) openroad -exit -no_init -threads $(TOP_THREADS) \
+	    -log $(TOP_WORK)/timing_$(TOP_TIMING_STAGE).log flow/top/report_stage.tcl
+
+.PHONY: top-stage-picture
+top-stage-picture:
+	PICTURE_DB=$(CURDIR)/$(TOP_RESULTS)/$(TOP_TIMING_STAGE).odb PICTURE_PNG=$(CURDIR)/$(TOP_WORK)/vattern_top_$(TOP_TIMING_STAGE).png \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/picture.tcl

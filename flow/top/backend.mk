@@ -1,0 +1,21 @@
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on the tree too. CTS_ARGS replaces the
+# flow's own flags, so the cluster size is repeated here. The tree gets no
+# non-default rule, because under overflow the global router drops those one
+# net a round and restarts its iterations each time.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+    -distance_between_buffers 200 -apply_ndr none
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export SETUP_SLACK_MARGIN = 0.3
+export HOLD_SLACK_MARGIN = 0.03
+
+# GLOBAL ROUTE
+# The flow's repair after global routing legalizes its buffers where the
+# resizer put them, often over a lane, and nothing moves them into the north
+# band there. It stays off, and this stage is timed without repair.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl

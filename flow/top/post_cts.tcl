@@ -1,0 +1,74 @@
+source [file join [file dirname [info script]] move_to_band.tcl]
+
+# SRAM CLOCK
+# The latency SRAMs are clocked ahead of the registers. Their read path
+# (7.1 ns in the macro) gains the margin, and their 0.97 ns data hold time
+# then needs no delay cells. Delay buffers that reach only SRAM clock pins
+# are removed. Lane branches keep theirs, because they balance the lane
+# registers.
+proc reaches_only_srams {inst} {
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set sink [$iterm getInst]
+        if {[string match RM_IHPSG13_* [[$sink getMaster] getName]]} continue
+        if {[string match delaybuf_* [$sink getName]] && [reaches_only_srams $sink]} continue
+        return 0
+    }
+    return 1
+}
+
+set sram_delay_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match delaybuf_* [$inst getName]] && [reaches_only_srams $inst]} {
+        lappend sram_delay_buffers [$inst getName]
+    }
+}
+utl::info FLW 922 "Removing [llength $sram_delay_buffers] delay buffers from the SRAM clock branches."
+if {[llength $sram_delay_buffers]} {
+    remove_buffers {*}$sram_delay_buffers
+}
+
+# CLOCK FANOUT
+# At this buffer distance the smaller gated trees get no buffer between the
+# root and the last level, so a root can drive 16. Its loads are split by x
+# into groups of eight, each behind a buffer of its own.
+set split 0
+foreach driver [get_cells clkbuf_*] {
+    set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] <= 8} continue
+    set placed {}
+    foreach pin $loads {
+        lappend placed [list $pin {*}[[[sta::sta_to_db_pin $pin] getInst] getLocation]]
+    }
+    set placed [lsort -integer -index 1 $placed]
+    for {set first 0} {$first < [llength $placed]} {incr first 8} {
+        set group [lrange $placed $first [expr {$first + 7}]]
+        set x 0
+        set y 0
+        foreach load $group {
+            incr x [lindex $load 1]
+            incr y [lindex $load 2]
+        }
+        set count [llength $group]
+        set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+        insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins [lmap load $group {lindex $load 0}] \
+            -location $location -buffer_name clkbuf_split_$split -net_name clk_split_$split
+        incr split
+    }
+}
+utl::info FLW 923 "Inserted $split clock buffers where a tree buffer drove more than eight."
+
+# REPAIR AT BOTH CORNERS
+# The port budgets count from the mean clock arrival, which exists only once
+# the tree is built, so the constraints are read again first.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+
+estimate_parasitics -placement
+repair_design_helper
+move_to_band
+repair_timing_helper
+move_to_band
+detailed_placement
+global_connect

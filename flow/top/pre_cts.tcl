@@ -1,0 +1,68 @@
+source [file join [file dirname [info script]] move_to_band.tcl]
+set block [ord::get_db_block]
+
+# SRAM READ REGISTERS
+# A_DOUT is held to 0.06 pF, which only a register right at the pin meets.
+# Placement left some read-data registers up to 1.1 mm away in the east
+# logic, so each one is moved beside its pin and the wire buffers between
+# them are removed.
+proc buffer_chain_end {iterm chain_name} {
+    upvar $chain_name chain
+    set loads {}
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other getIoType] eq "INPUT"} {
+            lappend loads $other
+        }
+    }
+    if {[llength $loads] != 1} {
+        return ""
+    }
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        return $load
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || ![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+        return ""
+    }
+    lappend chain [$inst getName]
+    return [buffer_chain_end $output chain]
+}
+
+set moved 0
+set buffers {}
+foreach sram [$block getInsts] {
+    if {![string match RM_IHPSG13_1P_512x64* [[$sram getMaster] getName]]} continue
+    set sram_box [$sram getBBox]
+    foreach iterm [$sram getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set chain {}
+        set register_pin [buffer_chain_end $iterm chain]
+        if {$register_pin eq ""} continue
+        set register [$register_pin getInst]
+        set pin_box [$iterm getBBox]
+        set width [[$register getMaster] getWidth]
+        if {[$pin_box xMin] <= [$sram_box xMin]} {
+            set x [expr {[$sram_box xMin] - $width - [ord::microns_to_dbu 3.0]}]
+        } else {
+            set x [expr {[$sram_box xMax] + [ord::microns_to_dbu 3.0]}]
+        }
+        $register setLocation $x [$pin_box yMin]
+        lappend buffers {*}$chain
+        incr moved
+    }
+}
+utl::info FLW 921 "Moved $moved SRAM read registers beside their pins."
+
+# remove_buffers with no argument strips every buffer, so it runs only on a list.
+if {[llength $buffers]} {
+    remove_buffers {*}$buffers
+}
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design_helper
+move_to_band
+detailed_placement
+global_connect

@@ -1,0 +1,70 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM CROSSINGS
+# Metal4 over a latency SRAM is open only in narrow gaps between its supply
+# pins, where the detailed router leaves shorts, so nets cross the SRAMs on
+# Metal5 or TopMetal1.
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set region [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    set_global_routing_region_adjustment $region -layer Metal4 -adjustment 1.0
+}
+
+# TopMetal1 is 1.64 um wide at 1.64 um spacing on a 2.28 um track pitch, so
+# only every other track takes a wire beside a via.
+set_global_routing_layer_adjustment TopMetal1 0.5
+
+# LANE PIN DIODES
+# The lane abstract carries no antenna figures, so a net that the top routes
+# onto a lane input, and every gate that a lane output drives, gets a diode
+# here. The clock pin is left alone to keep its load off the tree.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_width [$diode getWidth]
+set gap [ord::microns_to_dbu 1.0]
+set count 0
+
+proc add_diode {net x y} {
+    upvar block block diode diode count count
+    set inst [odb::dbInst_create $block $diode lane_diode_$count]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr count
+}
+
+foreach lane [$block getInsts] {
+    if {[[$lane getMaster] getName] ne "vattern_lane"} continue
+    set outline [$lane getBBox]
+    foreach iterm [$lane getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[[$iterm getMTerm] getName] eq "clk"} continue
+        set pin [$iterm getBBox]
+
+        if {[$iterm getIoType] eq "INPUT"} {
+            if {[$pin xMin] - [$outline xMin] < $gap} {
+                add_diode $net [expr {[$outline xMin] - $diode_width - $gap}] [$pin yMin]
+            } elseif {[$outline xMax] - [$pin xMax] < $gap} {
+                add_diode $net [expr {[$outline xMax] + $gap}] [$pin yMin]
+            } else {
+                add_diode $net [$pin xMin] [expr {[$outline yMax] + $gap}]
+            }
+            continue
+        }
+
+        foreach load [$net getITerms] {
+            set gate [$load getInst]
+            if {[$load getIoType] ne "INPUT" || [[$gate getMaster] isBlock]} continue
+            lassign [$gate getLocation] x y
+            add_diode $net [expr {$x + [[$gate getMaster] getWidth]}] $y
+        }
+    }
+}
+utl::info FLW 924 "Placed $count antenna diodes at lane pins and at the gates that lanes drive."
+
+global_connect
+detailed_placement
+check_placement
