@@ -73,3 +73,12 @@ tree, so it is left out of placement rows. Area is the die.
      - 42,236
      - not run
      - 5.861
+   * - ``lane-signoff-1``
+     - lane
+     - full ``signoff run`` on ``lane-route-1``
+     - +0.724
+     - 0
+     - -0.037 slow, -0.016 fast
+     - 0
+     - 0 (KLayout deck)
+     - 1.082
