@@ -3,7 +3,8 @@ lane-route-1: first lane clock tree, route and GDS
 
 The placed lane of ``lane-place-2`` was taken through the clock tree, global
 route, detailed route with antenna repair, fill and GDS (``make lane-final``).
-Timing at ``6_final`` is from the project's own report on extracted
+The run used the flow files of commit f67a81b without that commit's hold
+margin line, which it motivated. Timing at ``6_final`` is from the project's own report on extracted
 parasitics, one extraction corner for both slow and fast, not from
 ``signoff``.
 
