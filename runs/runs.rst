@@ -82,3 +82,12 @@ tree, so it is left out of placement rows. Area is the die.
      - 0
      - 0 (KLayout deck)
      - 1.082
+   * - ``top-place-2``
+     - top
+     - detailed placement, east region facing east
+     - +0.194
+     - 0
+     - not judged
+     - 4,772 (trial global route)
+     - not run
+     - 5.861

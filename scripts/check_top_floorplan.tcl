@@ -80,18 +80,39 @@ set srams [insts_of $sram]
 set east_edge [[[lindex $lanes end] getBBox] xMax]
 set east_region [microns [expr {[$core xMax] - $east_edge}]]
 puts [format "East region %.1f um" $east_region]
+if {[llength $srams] != 3} {
+    fail "[llength $srams] latency SRAMs instead of 3"
+}
+# R90 turns the pin edge east, away from u_lane3, and every pin channel must
+# hold its SRAM's read registers.
+set previous_right $east_edge
 foreach memory $srams {
-    if {[$memory getOrient] ni {R90 R270}} {
-        fail "[$memory getName] is not turned a quarter ([$memory getOrient])"
+    set box [$memory getBBox]
+    if {[$memory getOrient] ne "R90"} {
+        fail "[$memory getName] is [$memory getOrient], not R90 with its pins facing east"
     }
-    if {[[$memory getBBox] xMin] < $east_edge} {
-        fail "[$memory getName] lies west of the east region"
+    if {[$box yMin] != [$core yMin]} {
+        fail "[$memory getName] does not stand on the south edge of the core"
+    }
+    set space [microns [expr {[$box xMin] - $previous_right}]]
+    if {$previous_right == $east_edge && $space < 4.0} {
+        fail "[$memory getName] is $space um from u_lane3, inside the row halos"
+    } elseif {$previous_right != $east_edge && $space < 20.0} {
+        fail "pin channel west of [$memory getName] is $space um"
+    }
+    set previous_right [$box xMax]
+}
+if {[llength $srams] > 0} {
+    set space [microns [expr {[$core xMax] - $previous_right}]]
+    if {$space < 20.0} {
+        fail "pin channel east of the last SRAM is $space um"
     }
 }
 
 # KEEP-OUTS
-# No standard cell may lie over a lane, and only the tie cells of the lanes'
-# unused west inputs may lie in a channel.
+# No standard cell may lie over a lane or between u_lane3 and the first SRAM,
+# and only the tie cells of the lanes' unused west inputs may lie in a
+# channel.
 set cell_area 0
 set sram_area 0
 set keep_outs {}
@@ -103,6 +124,10 @@ for {set index 1} {$index < [llength $lanes]} {incr index} {
     set west [[lindex $lanes [expr {$index - 1}]] getBBox]
     set east [[lindex $lanes $index] getBBox]
     lappend keep_outs [list channel [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+}
+if {[llength $srams] > 0} {
+    set first [[lindex $srams 0] getBBox]
+    lappend keep_outs [list "gap west of the SRAMs" $east_edge [$first yMin] [$first xMin] [$first yMax]]
 }
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -155,6 +180,20 @@ foreach {pattern expected} {
     foreach bterm [$block getBTerms] {
         if {[string match $pattern [$bterm getName]] && [side $bterm] ne $expected} {
             fail "[$bterm getName] is on the [side $bterm] edge, not $expected"
+        }
+    }
+}
+
+# READ DATA PINS
+# Each ro_data bit leaves level with its A_DOUT pin on the last SRAM.
+if {[llength $srams] > 0} {
+    set last_sram [lindex $srams end]
+    for {set bit 0} {$bit < 64} {incr bit} {
+        set port [[$block findBTerm "ro_data\[$bit\]"] getBBox]
+        set pin [[$last_sram findITerm "A_DOUT\[$bit\]"] getBBox]
+        set offset [microns [expr {abs(([$port yMin] + [$port yMax]) - ([$pin yMin] + [$pin yMax])) / 2}]]
+        if {$offset > 1.0} {
+            fail "ro_data\[$bit\] is $offset um from the height of its A_DOUT pin"
         }
     }
 }

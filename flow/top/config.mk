@@ -69,7 +69,7 @@ export PLACE_DENSITY = 0.62
 # placed for wire length and repaired before legalization instead.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/lift_cells.tcl
 # Setup repair before legalization keeps a margin for the tree and routing.
 export PLACE_SETUP_MARGIN = 0.2

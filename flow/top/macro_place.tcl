@@ -46,9 +46,12 @@ for {set index 0} {$index < [llength $lanes] - 1} {incr index} {
 
 # LATENCY SRAMS
 # The three buffers stand side by side at the south end of the east region,
-# turned R270 so that their pins face west. Each keeps a register band of
-# equal width on its pin side, and the readout, framer and APB logic fill the
-# region above them.
+# turned R90 so that their pins face east, away from u_lane3. Bit i of every
+# bank then sits at one height, and its read registers, frame buffers and
+# ro_data[i] line up on one horizontal track to the east edge. Only the write
+# data, the header, the coefficient nets of u_lane3 and control then run north
+# to south. The first SRAM keeps only the two row halos from u_lane3, so that
+# the whole free width goes to the three pin channels.
 set east_x [ord::dbu_to_microns [[[$block findInst [lindex $lanes end]] getBBox] xMax]]
 set srams {}
 foreach inst [$block getInsts] {
@@ -59,17 +62,57 @@ foreach inst [$block getInsts] {
 set srams [lsort $srams]
 
 set sram_width [ord::dbu_to_microns [[[$block findInst [lindex $srams 0]] getMaster] getHeight]]
-set band [expr {($core_right - $east_x) / [llength $srams] - $sram_width}]
-set sram_x $east_x
+set lane_gap 4.0
+set pin_channel [expr {($core_right - $east_x - $lane_gap) / [llength $srams] - $sram_width}]
+set sram_x [expr {ceil(($east_x + $lane_gap) / $site_width - 1e-6) * $site_width}]
 foreach name $srams {
-    set sram_x [snap [expr {$sram_x + $band}] $site_width]
     # place_macro checks a turned macro against the core with its unturned
     # outline, so the SRAMs are placed through the database.
     set inst [$block findInst $name]
-    $inst setOrient R270
+    $inst setOrient R90
     $inst setLocation [ord::microns_to_dbu $sram_x] [ord::microns_to_dbu $core_y]
     $inst setPlacementStatus LOCKED
-    set sram_x [expr {$sram_x + $sram_width}]
+    set sram_x [snap [expr {$sram_x + $sram_width + $pin_channel}] $site_width]
 }
 
-puts [format "Lanes at y %.2f, channels %.1f um, SRAM register bands %.1f um" $core_y $channel $band]
+# SRAM TIE-OFFS
+# The flow gives every tied SRAM pin a tie cell of its own, 206 for each SRAM
+# in its pin channel. Neighbouring pins tied to the same level share one tie
+# cell, eight pins at most to keep the fanout limit, which frees the channel
+# rows for the read registers and frame buffers.
+set tie_limit 8
+set merged 0
+foreach name $srams {
+    set groups [dict create]
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+        foreach other [$net getITerms] {
+            set driver [$other getInst]
+            set master [[$driver getMaster] getName]
+            if {$other ne $iterm && [string match sg13g2_tie* $master]} {
+                set box [$iterm getBBox]
+                dict lappend groups $master [list [$box yMin] $iterm $driver]
+            }
+        }
+    }
+    dict for {master pins} $groups {
+        set pins [lsort -integer -index 0 $pins]
+        for {set first 0} {$first < [llength $pins]} {incr first $tie_limit} {
+            set kept_net [[lindex $pins $first 1] getNet]
+            foreach pin [lrange $pins [expr {$first + 1}] [expr {$first + $tie_limit - 1}]] {
+                lassign $pin y iterm driver
+                set old_net [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $kept_net
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $old_net
+                incr merged
+            }
+        }
+    }
+}
+
+puts [format "Lanes at y %.2f, channels %.1f um, gap to u_lane3 %.1f um, SRAM pin channels %.1f um" \
+    $core_y $channel $lane_gap $pin_channel]
+puts "Merged $merged SRAM tie cells"

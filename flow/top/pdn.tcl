@@ -31,12 +31,13 @@ define_pdn_grid -name lanes -macro -cells vattern_lane -grid_over_boundary
 add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 
 # LATENCY SRAMS
-# Turned R270, the SRAMs' Metal4 supply pins run east to west on an 11.24 um
+# Turned R90, the SRAMs' Metal4 supply pins run east to west on an 11.24 um
 # pitch, VDD and VDDARRAY sharing a track with VSS 5.62 um from it. The
 # pattern breaks at the periphery in the middle of the macro and resumes
 # shifted, so each half gets its own set of Metal5 straps, one along every
 # pin. The offsets are to the centre of the first strap, measured from the
-# macro's south edge. The TopMetal1 straps cross them all.
+# macro's south edge. The pattern is the same at R270, which turns it half
+# round. The TopMetal1 straps cross them all.
 define_pdn_grid -name srams -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist \
     -grid_over_boundary -halo {0 0 0 0}
 add_pdn_stripe -grid srams -layer Metal5 -width 2.4 -pitch 11.24 -spacing 3.22 \

@@ -38,7 +38,7 @@ proc port_names {patterns} {
     return $names
 }
 
-proc lane_pin_y {inst pin} {
+proc pin_y {inst pin} {
     set box [[$inst findITerm $pin] getBBox]
     return [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -57,14 +57,14 @@ set lane0 [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$
 for {set channel 0} {$channel < 12} {incr channel} {
     for {set bit 0} {$bit < 12} {incr bit} {
         west_pin "adc_sample\[[expr {12 * $channel + $bit}]\]" \
-            [lane_pin_y $lane0 "sample_in\[[expr {13 * $channel + $bit}]\]"]
+            [pin_y $lane0 "sample_in\[[expr {13 * $channel + $bit}]\]"]
     }
-    west_pin "adc_gain\[$channel\]" [lane_pin_y $lane0 "sample_in\[[expr {13 * $channel + 12}]\]"]
+    west_pin "adc_gain\[$channel\]" [pin_y $lane0 "sample_in\[[expr {13 * $channel + 12}]\]"]
 }
 
 set scan_top 0.0
 for {set chain 0} {$chain < 7} {incr chain} {
-    set y [lane_pin_y $lane0 "scan_in\[$chain\]"]
+    set y [pin_y $lane0 "scan_in\[$chain\]"]
     west_pin "scan_in\[$chain\]" $y
     set scan_top [expr {max($scan_top, $y)}]
 }
@@ -91,14 +91,24 @@ foreach name $apb_pins {
 }
 
 # EAST EDGE
-# The streams leave above the latency SRAMs, where their output registers are.
-set east_pins [port_names {ro_data[*] ro_valid ro_ready ro_last eng_data[*] eng_sof eng_valid scan_out[*]}]
-set sram_top 0.0
+# Each ro_data bit leaves at the height of its A_DOUT pin on the easternmost
+# latency SRAM, which is the height of the same bit on all three, so the read
+# data runs straight from the SRAMs to the port.
+set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
-        set sram_top [expr {max($sram_top, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
+        lappend srams $inst
     }
 }
+set east_sram [lindex [lsort -command {apply {{a b} {expr {[[$b getBBox] xMax] - [[$a getBBox] xMax]}}}} $srams] 0]
+for {set bit 0} {$bit < 64} {incr bit} {
+    east_pin "ro_data\[$bit\]" [pin_y $east_sram "A_DOUT\[$bit\]"]
+}
+
+# The energy stream, the readout handshake and the scan outputs leave above
+# the SRAMs, next to the framer and the readout control.
+set east_pins [port_names {ro_valid ro_ready ro_last eng_data[*] eng_sof eng_valid scan_out[*]}]
+set sram_top [ord::dbu_to_microns [[$east_sram getBBox] yMax]]
 set y [expr {$sram_top + 20.0}]
 set step [expr {($core_top - 20.0 - $y) / [llength $east_pins]}]
 foreach name $east_pins {

@@ -17,7 +17,8 @@ TOP_SIZE_INPUTS := $(TOP_STAMPS)/synth flow/top/size.tcl
 TOP_FLOORPLAN_INPUTS := $(TOP_STAMPS)/size flow/top/macro_place.tcl flow/top/pins.tcl \
     flow/top/rows.tcl flow/top/pdn.tcl flow/common/scan_replace.tcl \
     flow/common/make_tracks.tcl flow/common/fastroute.tcl
-TOP_PLACE_INPUTS := $(TOP_STAMPS)/floorplan flow/top/scan_stitch.tcl flow/top/lift_cells.tcl
+TOP_PLACE_INPUTS := $(TOP_STAMPS)/floorplan flow/top/scan_stitch.tcl flow/top/lift_cells.tcl \
+    flow/top/post_global_place.tcl
 
 .PHONY: top top-lane-views top-synth top-size top-floorplan top-place
 top: top-place

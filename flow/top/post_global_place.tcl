@@ -1,0 +1,115 @@
+# READOUT DATAPATH
+# Global placement pulls about a third of the read registers, frame buffers
+# and ro_data into the logic above the SRAMs, and every one of those adds a
+# vertical wire over the SRAMs, where only TopMetal1 runs north to south. Each
+# is moved into a pin channel level with its bit, ahead of scan stitching and
+# of all repair, so that both see the final wires. The placer's own fences
+# are not used, because it counts fixed area of about one SRAM into each
+# channel region and diverges (GPL-0305). The third frame buffer shares the
+# middle channel, because the last one also holds ro_data and its word select.
+proc channel_of {name} {
+    if {[regexp {^u_latency_buffer\.bank\\\[(\d)\\\]\.(data|u_clock_gate)} $name -> bank]} {
+        return $bank
+    }
+    if {[regexp {^u_readout\.frame_buffer\\\[(\d)\\\]\.} $name -> word]} {
+        return [expr {min($word, 1)}]
+    }
+    if {[string match u_readout.ro_data* $name]} {
+        return 2
+    }
+    return ""
+}
+
+proc bit_of {name} {
+    if {[regexp {(data|value)\\\[(\d+)\\\]} $name -> field bit]} {
+        return $bit
+    }
+    return ""
+}
+
+# Word select of ro_data: the single-fanout logic within three levels of its
+# D pin that sees a frame buffer. The header terms stay with the readout
+# control, so that only one wire a bit comes south.
+proc select_logic {inst {level 0}} {
+    set select {}
+    foreach input [$inst getITerms] {
+        if {![$input isInputSignal]} continue
+        set net [$input getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+        foreach driver_pin [$net getITerms] {
+            set driver [$driver_pin getInst]
+            if {![$driver_pin isOutputSignal]} continue
+            if {[string match u_readout.frame_buffer* [$driver getName]]} {
+                lappend select FRAME
+            } elseif {$level < 3 && ![[$driver getMaster] isSequential]} {
+                set cone [select_logic $driver [expr {$level + 1}]]
+                if {[llength $cone]} {
+                    lappend select $driver {*}$cone
+                }
+            }
+        }
+    }
+    return $select
+}
+
+proc tie_cells {inst} {
+    set ties {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+        foreach other [$net getITerms] {
+            if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+                lappend ties [$other getInst]
+            }
+        }
+    }
+    return $ties
+}
+
+proc move_readout_datapath {} {
+    set block [ord::get_db_block]
+    set srams {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+            lappend srams $inst
+        }
+    }
+    set srams [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $srams]
+    set halo [ord::microns_to_dbu 2.0]
+    set core [$block getCoreArea]
+
+    set moved 0
+    foreach inst [$block getInsts] {
+        set channel [channel_of [$inst getName]]
+        if {$channel eq "" || [[$inst getMaster] isBlock]} continue
+        set sram [lindex $srams $channel]
+        set box [$sram getBBox]
+        if {$channel + 1 < [llength $srams]} {
+            set right [expr {[[[lindex $srams [expr {$channel + 1}]] getBBox] xMin] - $halo}]
+        } else {
+            set right [$core xMax]
+        }
+        set x [expr {([$box xMax] + $halo + $right) / 2}]
+        set bit [bit_of [$inst getName]]
+        if {$bit eq ""} {
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+            set pin [[$sram findITerm "A_DOUT\[$bit\]"] getBBox]
+            set y [$pin yMin]
+        }
+
+        set group [list $inst {*}[tie_cells $inst]]
+        if {[string match u_readout.ro_data* [$inst getName]]} {
+            lappend group {*}[lsearch -all -inline -not -exact [select_logic $inst] FRAME]
+        }
+        foreach cell $group {
+            if {[$cell isFixed]} continue
+            $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
+            incr moved
+        }
+    }
+    utl::info FLW 925 "Moved $moved readout datapath cells into the SRAM pin channels."
+}
+
+move_readout_datapath
+source [file join [file dirname [info script]] scan_stitch.tcl]
