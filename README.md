@@ -10,9 +10,9 @@ is four instances of one hardened lane partition (`vattern_lane`, three channels
 each) under a top level (`vattern_top`) with input capture, the latency buffer,
 the framer, the readout and an APB register file.
 
-![Top level after placement, run top-place-1](runs/top_place_1.png)
+![Top level after placement, run top-place-2](runs/top_place_2.png)
 
-The top after placement (run `top-place-1`): the west strip, the four lanes with
+The top after placement (run `top-place-2`): the west strip, the four lanes with
 40 um channels, and the east region with the three latency SRAMs turned.
 
 ## Targets and results
@@ -20,7 +20,8 @@ The top after placement (run `top-place-1`): the west strip, the four lanes with
 The design is **not signed off**. The lane is routed to GDS and has had one
 full `signoff run` (DRC, LVS, routing, antenna and IR drop pass; hold at SRAM
 data pins and three coefficient SRAM pins miss). The top is placed, but its
-global route overflows over the east region (run `top-cts-1`), so it has no
+global route still overflows over the east region (4,772 in a trial on run
+`top-place-2`, down from 17,871), so it has no
 routed database or GDS yet. Open misses stand in `signoff/pending`.
 
 | Target (requirements) | Measured | Run | Commit |
@@ -29,10 +30,10 @@ routed database or GDS yet. Open misses stand in `signoff/pending`.
 | Latency at most 27 cycles | 18 cycles | bench `workload` | `90f99b7` |
 | Latency equal for all 12 channels | spread 0 | bench `workload` | `90f99b7` |
 | Setup at 8.316 ns, slow corner, lane | +0.724 ns, routed and extracted (sign-off) | `lane-signoff-1` | `f67a81b` |
-| Setup at 8.316 ns, slow corner, top | WNS +0.095 ns after placement (not routed) | `top-place-1` | `062809a` |
+| Setup at 8.316 ns, slow corner, top | WNS +0.194 ns after placement (not routed) | `top-place-2` | `f5afec7` |
 | Hold at both corners | lane -0.037 ns slow, -0.016 ns fast (sign-off); top not routed | `lane-signoff-1` | `f67a81b` |
 | Lane starting utilization 52% | 52.00% | `lane-place-2` | `90f99b7` |
-| Top 3:1 outline, 54% starting utilization | 4190.88 x 1398.60 um (3.00:1), 54.6% | `top-place-1` | `062809a` |
+| Top 3:1 outline, 54% starting utilization | 4190.88 x 1398.60 um (3.00:1), 54.3% | `top-place-2` | `f5afec7` |
 | Channels at most 40 um | 39.76 um | `top-place-1` | `062809a` |
 | Cells: 17,000 per lane, 13,000 top | 18,263 logic cells per lane (TAPS 5), 6,488 top | `lane-synth-taps`, `top-place-1` | `90f99b7`, `062809a` |
 | Static IR drop 3% (1.5% per level) | lane 0.12% (sign-off); top not run | `lane-signoff-1` | `f67a81b` |
@@ -60,8 +61,8 @@ Open:
 
 - Lane: hold at SRAM data pins, the coefficient SRAM's pin slew and load,
   port buffers on `scan_out`, hand-off views (LEF, Liberty, netlist, SPEF).
-- Top: the east region floorplan, whose global route overflows by 42,236
-  after the tree; then routing, GDS, full sign-off, flat timing across the
+- Top: the east region floorplan, whose trial global route still overflows
+  by 4,772 (`top-place-2`); the clock tree stage; then routing, GDS, full sign-off, flat timing across the
   levels, the bus plan's segment slack and the TopMetal2 spacing measurement.
 - The locked planned cell counts (34,000 lane, 26,000 top) are twice the
   requirements' estimates; listed in `signoff/pending`.
