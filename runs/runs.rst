@@ -91,3 +91,12 @@ tree, so it is left out of placement rows. Area is the die.
      - 4,772 (trial global route)
      - not run
      - 5.861
+   * - ``lane-route-2``
+     - lane
+     - GDS and full ``signoff run`` (lane-signoff-2)
+     - +0.745
+     - 0
+     - +0.287
+     - 0
+     - 0
+     - 1.082

@@ -17,9 +17,9 @@ The top after placement (run `top-place-2`): the west strip, the four lanes with
 
 ## Targets and results
 
-The design is **not signed off**. The lane is routed to GDS and has had one
-full `signoff run` (DRC, LVS, routing, antenna and IR drop pass; hold at SRAM
-data pins and three coefficient SRAM pins miss). The top is placed, but its
+The design is **not signed off**. The lane is routed to GDS, and its second
+full `signoff run` (`lane-route-2`) passes every check but `electrical` (17 SRAM
+pins over their slew or load limits) and `record`. The top is placed, but its
 global route still overflows over the east region (4,772 in a trial on run
 `top-place-2`, down from 17,871), so it has no
 routed database or GDS yet. Open misses stand in `signoff/pending`.
@@ -29,14 +29,14 @@ routed database or GDS yet. Open misses stand in `signoff/pending`.
 | 12 energies per crossing, 4.0 per cycle | 4.0 | bench `workload` | `90f99b7` |
 | Latency at most 27 cycles | 18 cycles | bench `workload` | `90f99b7` |
 | Latency equal for all 12 channels | spread 0 | bench `workload` | `90f99b7` |
-| Setup at 8.316 ns, slow corner, lane | +0.724 ns, routed and extracted (sign-off) | `lane-signoff-1` | `f67a81b` |
+| Setup at 8.316 ns, slow corner, lane | lane +0.745 ns, routed and extracted (sign-off) | `lane-route-2` | `f67a81b` |
 | Setup at 8.316 ns, slow corner, top | WNS +0.194 ns after placement (not routed) | `top-place-2` | `f5afec7` |
-| Hold at both corners | lane -0.037 ns slow, -0.016 ns fast (sign-off); top not routed | `lane-signoff-1` | `f67a81b` |
+| Hold at both corners | lane +0.287 ns over all corners (sign-off); top not routed | `lane-route-2` | `f67a81b` |
 | Lane starting utilization 52% | 52.00% | `lane-place-2` | `90f99b7` |
 | Top 3:1 outline, 54% starting utilization | 4190.88 x 1398.60 um (3.00:1), 54.3% | `top-place-2` | `f5afec7` |
 | Channels at most 40 um | 39.76 um | `top-place-1` | `062809a` |
 | Cells: 17,000 per lane, 13,000 top | 18,263 logic cells per lane (TAPS 5), 6,488 top | `lane-synth-taps`, `top-place-1` | `90f99b7`, `062809a` |
-| Static IR drop 3% (1.5% per level) | lane 0.12% (sign-off); top not run | `lane-signoff-1` | `f67a81b` |
+| Static IR drop 3% (1.5% per level) | lane 0.12% (sign-off); top not run | `lane-route-2` | `f67a81b` |
 | TopMetal2 spacing (TM2.bR) | held by construction, not measured | | |
 | Flat timing with extracted parasitics | not run | | |
 
@@ -59,8 +59,8 @@ Closed:
 
 Open:
 
-- Lane: hold at SRAM data pins, the coefficient SRAM's pin slew and load,
-  port buffers on `scan_out`, hand-off views (LEF, Liberty, netlist, SPEF).
+- Lane: slew and load at 17 SRAM pins on nets that cross taps B, and the
+  hand-off views (LEF, Liberty, netlist, SPEF).
 - Top: the east region floorplan, whose trial global route still overflows
   by 4,772 (`top-place-2`); the clock tree stage; then routing, GDS, full sign-off, flat timing across the
   levels, the bus plan's segment slack and the TopMetal2 spacing measurement.
