@@ -90,7 +90,8 @@ the bench run or flow run that covers it. Bench runs are named by their
        than delay-cell delay.
      - serious
      - Setup and hold repaired and met at both corners.
-     - Not run yet (needs the routed levels)
+     - Run ``lane-route-2``: hold met at the slow, typical and fast corners in
+       the lane's sign-off (+0.287 ns). The top is not routed yet.
    * - M1
      - The tie-off sentence would have grounded the energy inputs of lanes 1
        to 3.
