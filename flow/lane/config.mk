@@ -46,6 +46,11 @@ export LANE_WIDTH = 830
 export LANE_UTILIZATION = 52
 export PRE_FLOORPLAN_TCL = $(LANE_FLOW)/outline.tcl
 export IO_CONSTRAINTS = $(LANE_FLOW)/pins.tcl
+# Lowest row of the energy and coefficient buses on both edges. The top's
+# latency SRAMs (512x64, turned) stand 784.48 um tall on the same south core
+# edge as the lanes; 45 um above them is left as the channel that turns
+# those buses east.
+export LANE_EAST_BUS_FLOOR = 830
 export MAKE_TRACKS = $(COMMON_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -67,7 +72,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = 7
-export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/repair_setup.tcl
 export TNS_END_PERCENT = 100
 # Placement repairs to a margin, since the tree and the routed wires take some

@@ -40,33 +40,48 @@ foreach inst [$block getInsts] {
 # BUS ROWS
 # West and east pins share rows, so output slot k on the east edge lies at the
 # height of input slot k on the west edge and every hop between lanes is a
-# straight wire. Sample slot 3 enters where energy slot 3 leaves, since neither
-# has a partner on the other edge.
-set rows [concat \
-    [pair [bus coef_resp_in 0 64] [bus coef_resp_out 0 64]] \
-    [pair [bus coef_req_out 0 77] [bus coef_req_in 0 77]] \
+# straight wire. The lane's own sample group (117 to 155), the energy slots
+# that it adds (144 to 191) and the strobe and valid outputs have no partner.
+#
+# At the top, the east edge of the last lane faces the latency SRAMs, which
+# stand turned on the core's south edge up to LANE_EAST_BUS_FLOOR less a
+# channel. Only TopMetal1 crosses them north to south, so the energy and
+# coefficient rows, whose nets run to the framer and the coefficient
+# controller above those SRAMs, lie above that height at two Metal3 tracks a
+# row. The sample rows, which end at the last lane, share the rest of the band.
+set lower_rows [concat \
     [pair {sample_strobe_in sample_run_in} {sample_strobe_out sample_run_out}] \
-    [pair [bus sample_in 0 116] [bus sample_out 0 116]] \
-    [pair [bus sample_in 117 155] [concat [bus energy_out 144 191] energy_strobe_out energy_valid_out]] \
-    [pair [bus energy_in 0 143] [bus energy_out 0 143]]]
+    [pair [bus sample_in 0 155] [bus sample_out 0 116]]]
+set upper_rows [concat \
+    [pair [bus energy_in 0 143] [concat [bus energy_out 0 191] energy_strobe_out energy_valid_out]] \
+    [pair [bus coef_req_out 0 77] [bus coef_req_in 0 77]] \
+    [pair [bus coef_resp_in 0 64] [bus coef_resp_out 0 64]]]
 
 # Metal3 tracks are 0.42 um apart.
 set track 0.42
-set pitch [expr {floor(($band_top - $band_bottom) / ([llength $rows] + 1) / $track) * $track}]
-set span [expr {([llength $rows] - 1) * $pitch}]
-set first [expr {round(($band_bottom + $band_top - $span) / 2 / $track) * $track}]
-set row_index 0
-foreach row $rows {
-    lassign $row west east
-    set y [expr {$first + $row_index * $pitch}]
-    if {$west ne ""} {
-        place_pin -pin_name $west -layer Metal3 -location [list 0 $y] -pin_size {0.8 0.3} -force_to_die_boundary
-    }
-    if {$east ne ""} {
-        place_pin -pin_name $east -layer Metal3 -location [list $die_width $y] -pin_size {0.8 0.3} -force_to_die_boundary
-    }
-    incr row_index
+set floor $::env(LANE_EAST_BUS_FLOOR)
+set upper_pitch [expr {2 * $track}]
+if {$floor + [llength $upper_rows] * $upper_pitch > $band_top || $floor < $band_bottom} {
+    utl::error FLW 902 "The energy and coefficient rows do not fit between $floor um and the band's top at $band_top um."
 }
+set lower_pitch [expr {floor(($floor - $band_bottom) / ([llength $lower_rows] + 1) / $track) * $track}]
+
+proc place_rows {rows first pitch die_width} {
+    set row_index 0
+    foreach row $rows {
+        lassign $row west east
+        set y [expr {$first + $row_index * $pitch}]
+        if {$west ne ""} {
+            place_pin -pin_name $west -layer Metal3 -location [list 0 $y] -pin_size {0.8 0.3} -force_to_die_boundary
+        }
+        if {$east ne ""} {
+            place_pin -pin_name $east -layer Metal3 -location [list $die_width $y] -pin_size {0.8 0.3} -force_to_die_boundary
+        }
+        incr row_index
+    }
+}
+place_rows $lower_rows [expr {ceil(($band_bottom + $lower_pitch) / $track) * $track}] $lower_pitch $die_width
+place_rows $upper_rows [expr {ceil($floor / $track) * $track}] $upper_pitch $die_width
 
 # SCAN PINS
 # Chain c serves the c-th horizontal band of flops from the south, so its pins
