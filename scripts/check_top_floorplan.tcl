@@ -109,6 +109,38 @@ if {[llength $srams] > 0} {
     }
 }
 
+# EAST BUSES OF THE LAST LANE
+# Only TopMetal1 crosses the turned SRAMs north to south, so the energy and
+# coefficient pins on the east edge of u_lane3 must lie above them.
+if {[llength $srams] > 0} {
+    set sram_top 0
+    foreach memory $srams {
+        set sram_top [expr {max($sram_top, [[$memory getBBox] yMax])}]
+    }
+    set last_lane [lindex $lanes end]
+    set lane_box [$last_lane getBBox]
+    set low_pins 0
+    set checked 0
+    foreach iterm [$last_lane getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![regexp {^(energy_out|energy_strobe_out|energy_valid_out|coef_req_in|coef_resp_out)} $name]} continue
+        incr checked
+        set box [$iterm getBBox]
+        if {[$box xMax] < [$lane_box xMax] - [ord::microns_to_dbu 1.0]} {
+            fail "u_lane3 pin $name is not on its east edge"
+        } elseif {[$box yMin] < $sram_top} {
+            incr low_pins
+        }
+    }
+    if {$checked != 337} {
+        fail "$checked energy and coefficient pins of u_lane3 found instead of 337"
+    }
+    if {$low_pins} {
+        fail "$low_pins energy and coefficient pins of u_lane3 lie below the top of the latency SRAMs"
+    }
+    puts [format "u_lane3 east buses: %d pins above the SRAMs' top at %.2f um" $checked [microns $sram_top]]
+}
+
 # KEEP-OUTS
 # No standard cell may lie over a lane or between u_lane3 and the first SRAM,
 # and only the tie cells of the lanes' unused west inputs may lie in a

@@ -13,10 +13,15 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The routed lane's views; an early run on the placed top takes those of the placed lane (-D lane_views=...)
+[vars]
+lane_views = "build/top/lane_views_6_final"
+
 [[macro]]
 name = "vattern_lane"
-lef = "build/top/lane_views/vattern_lane.lef"
-lib = { slow = "build/top/lane_views/vattern_lane_slow.lib", fast = "build/top/lane_views/vattern_lane_fast.lib", typical = "build/top/lane_views/vattern_lane_typ.lib" }
+lef = "${lane_views}/vattern_lane.lef"
+gds = "build/lane/results/ihp-sg13g2/vattern_lane/base/6_final.gds"
+lib = { slow = "${lane_views}/vattern_lane_slow.lib", fast = "${lane_views}/vattern_lane_fast.lib", typical = "${lane_views}/vattern_lane_typ.lib" }
 
 [[mode]]
 name = "func"

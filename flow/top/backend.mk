@@ -19,3 +19,8 @@ export HOLD_SLACK_MARGIN = 0.03
 # band there. It stays off, and this stage is timed without repair.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+
+# DETAILED ROUTE AND FILL
+# Decap cells placed after routing break Metal1 spacing on this kit.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds $(LANE_GDS)

@@ -33,8 +33,12 @@ if {$tree_built} {
     set_clock_latency 0 [get_clocks clk]
 }
 
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne ""} {
+    read_spef $::env(LANE_SPEF)
+} else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+}
 
 # VIEWS
 set view $::env(VIEW_DIR)/vattern_lane_$corner.lib

@@ -43,6 +43,15 @@ foreach sram [$block getInsts] {
         set register [$register_pin getInst]
         set pin_box [$iterm getBBox]
         set width [[$register getMaster] getWidth]
+
+        # Registers that placement already left in the pin channel stay, since
+        # piling them against the SRAM edge overfills the channel (DPL-0036).
+        set register_box [$register getBBox]
+        set reach [ord::microns_to_dbu 40.0]
+        if {abs([$register_box yMin] - [$pin_box yMin]) < $reach
+            && abs(([$register_box xMin] + [$register_box xMax]) / 2 - ([$pin_box xMin] + [$pin_box xMax]) / 2) < $reach} {
+            continue
+        }
         if {[$pin_box xMin] <= [$sram_box xMin]} {
             set x [expr {[$sram_box xMin] - $width - [ord::microns_to_dbu 3.0]}]
         } else {

@@ -13,6 +13,14 @@ foreach inst [$block getInsts] {
     set_global_routing_region_adjustment $region -layer Metal4 -adjustment 1.0
 }
 
+# EAST PIN CHANNELS
+# Every latency SRAM pin reaches the logic north of the SRAMs up its pin
+# channel, where the shared Metal2 and Metal3 reductions left a global route
+# overflow of 424 in a trial on run top-place-3. The top holds few cells
+# outside the channels, so it keeps more of both layers everywhere.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+
 # TopMetal1 is 1.64 um wide at 1.64 um spacing on a 2.28 um track pitch, so
 # only every other track takes a wire beside a via.
 set_global_routing_layer_adjustment TopMetal1 0.5

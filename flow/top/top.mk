@@ -63,7 +63,7 @@ top-check-floorplan: top-place
 	    openroad -exit -no_init -log $(TOP_WORK)/check_place.log scripts/check_top_floorplan.tcl
 
 top-early: top-place
-	signoff run signoff/vattern_top.toml --early $(TOP_RESULTS)/3_place.odb -j $(TOP_THREADS) --out $(TOP_WORK)/early
+	signoff run signoff/vattern_top.toml --early $(TOP_RESULTS)/3_place.odb -D lane_views=$(TOP_LANE_VIEWS) -j $(TOP_THREADS) --out $(TOP_WORK)/early
 
 .PHONY: top-picture
 top-picture: top-place
@@ -74,10 +74,11 @@ top-picture: top-place
 # The stages after placement time the lanes by views of their own, written
 # from a later lane stage than the placement's, so that the lane clock
 # insertion is real. Their folder is apart from the placement's views.
-LANE_BACKEND_SOURCE ?= 4_cts
+LANE_BACKEND_SOURCE ?= 6_final
 TOP_BACKEND_VIEWS := $(TOP_WORK)/lane_views_$(LANE_BACKEND_SOURCE)
 TOP_BACKEND_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/backend.mk \
-    WORK_HOME=$(CURDIR)/$(TOP_WORK) NUM_CORES=$(TOP_THREADS) LANE_VIEWS=$(CURDIR)/$(TOP_BACKEND_VIEWS)
+    WORK_HOME=$(CURDIR)/$(TOP_WORK) NUM_CORES=$(TOP_THREADS) LANE_VIEWS=$(CURDIR)/$(TOP_BACKEND_VIEWS) \
+    LANE_GDS=$(CURDIR)/$(LANE_RESULTS)/6_final.gds
 
 TOP_CTS_INPUTS := $(TOP_STAMPS)/place $(TOP_STAMPS)/backend_views flow/top/backend.mk \
     flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/move_to_band.tcl
@@ -88,11 +89,14 @@ LANE_STAGE_5_1_grt := lane-global-route
 LANE_STAGE_6_final := lane-final
 
 .PHONY: top-backend-views top-cts top-global-route
+# The routed lane's views are timed on its extracted parasitics.
+LANE_BACKEND_SPEF := $(if $(filter 6_final,$(LANE_BACKEND_SOURCE)),$(LANE_RESULTS)/6_final.spef)
+
 top-backend-views: $(LANE_STAGE_$(LANE_BACKEND_SOURCE))
-	$(call run_stage,$(TOP_STAMPS)/backend_views,$(LANE_RESULTS)/$(LANE_BACKEND_SOURCE).odb flow/top/lane_views.tcl,,$(TOP_BACKEND_VIEWS)/vattern_lane_typ.lib,\
+	$(call run_stage,$(TOP_STAMPS)/backend_views,$(LANE_RESULTS)/$(LANE_BACKEND_SOURCE).odb $(LANE_BACKEND_SPEF) flow/top/lane_views.tcl,,$(TOP_BACKEND_VIEWS)/vattern_lane_typ.lib,\
 	    mkdir -p $(TOP_BACKEND_VIEWS) && for corner in slow fast typ; do \
 	        VIEW_CORNER=$$corner VIEW_DIR=$(TOP_BACKEND_VIEWS) LANE_ODB=$(LANE_RESULTS)/$(LANE_BACKEND_SOURCE).odb \
-	        openroad -exit -no_init -log $(TOP_BACKEND_VIEWS)/$$corner.log flow/top/lane_views.tcl || exit 1; done)
+	        LANE_SPEF=$(LANE_BACKEND_SPEF) openroad -exit -no_init -log $(TOP_BACKEND_VIEWS)/$$corner.log flow/top/lane_views.tcl || exit 1; done)
 
 top-cts: top-place top-backend-views
 	$(call run_stage,$(TOP_STAMPS)/cts,$(TOP_CTS_INPUTS),$(TOP_THREADS),$(TOP_RESULTS)/4_cts.odb,\
@@ -101,6 +105,19 @@ top-cts: top-place top-backend-views
 top-global-route: top-cts
 	$(call run_stage,$(TOP_STAMPS)/global_route,$(TOP_GLOBAL_ROUTE_INPUTS),$(TOP_THREADS),$(TOP_RESULTS)/5_1_grt.odb,\
 	    $(TOP_BACKEND_FLOW) clean_route && $(TOP_BACKEND_FLOW) do-5_1_grt)
+
+TOP_ROUTE_INPUTS := $(TOP_STAMPS)/global_route
+TOP_FINAL_INPUTS := $(TOP_STAMPS)/route $(LANE_STAMPS)/final
+
+.PHONY: top-route top-final
+top-route: top-global-route
+	$(call run_stage,$(TOP_STAMPS)/route,$(TOP_ROUTE_INPUTS),$(TOP_THREADS),$(TOP_RESULTS)/5_route.odb,\
+	    $(TOP_BACKEND_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# The top's GDS holds the routed lane's, so it is the assembled block.
+top-final: top-route lane-final
+	$(call run_stage,$(TOP_STAMPS)/final,$(TOP_FINAL_INPUTS),$(TOP_THREADS),$(TOP_RESULTS)/6_final.gds,\
+	    $(TOP_BACKEND_FLOW) do-finish && $(TOP_BACKEND_FLOW) do-gds)
 
 # Timing of one back-end stage at both corners: make top-stage-timing TOP_TIMING_STAGE=5_1_grt
 TOP_TIMING_STAGE ?= 4_cts
@@ -114,3 +131,14 @@ top-stage-timing:
 top-stage-picture:
 	PICTURE_DB=$(CURDIR)/$(TOP_RESULTS)/$(TOP_TIMING_STAGE).odb PICTURE_PNG=$(CURDIR)/$(TOP_WORK)/vattern_top_$(TOP_TIMING_STAGE).png \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/picture.tcl
+
+# LANE HAND-OFF
+# The routed lane's abstract, Liberty per corner, netlist and parasitics.
+LANE_HANDOFF := build/handoff/vattern_lane
+.PHONY: lane-handoff
+lane-handoff: top-backend-views
+	mkdir -p $(LANE_HANDOFF)
+	cp $(TOP_BACKEND_VIEWS)/vattern_lane.lef $(TOP_BACKEND_VIEWS)/vattern_lane_*.lib $(LANE_HANDOFF)/
+	cp $(LANE_RESULTS)/6_final.v $(LANE_HANDOFF)/vattern_lane.v
+	cp $(LANE_RESULTS)/6_final.spef $(LANE_HANDOFF)/vattern_lane.spef
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_HANDOFF)/vattern_lane.gds
