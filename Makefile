@@ -20,7 +20,7 @@ LANE_SYNTH_INPUTS := $(LANE_RTL) flow/lane/config.mk flow/lane/vattern_lane.sdc 
 LANE_FLOORPLAN_INPUTS := $(LANE_STAMPS)/synth flow/lane/outline.tcl flow/lane/macros.tcl \
     flow/lane/pins.tcl flow/lane/tapcell.tcl flow/lane/pdn.tcl flow/common/make_tracks.tcl \
     flow/common/fastroute.tcl flow/common/scan_replace.tcl
-LANE_GLOBAL_PLACE_INPUTS := $(LANE_STAMPS)/floorplan flow/common/scan_stitch.tcl
+LANE_GLOBAL_PLACE_INPUTS := $(LANE_STAMPS)/floorplan flow/common/scan_stitch.tcl flow/lane/post_global_place.tcl
 LANE_PLACE_INPUTS := $(LANE_STAMPS)/global_place flow/common/repair_setup.tcl
 
 .PHONY: lane lane-synth lane-floorplan lane-global-place lane-place
@@ -162,14 +162,141 @@ scan-sim-bad: lane-place
 	fi
 	@echo "scan_shift_sim failed on the swapped scan inputs, as it must"
 
+PYTHON_EXE ?= python3
+OWN_CHECK_WORK := build/owncheck
+TM2_CHECK = $(PYTHON_EXE) scripts/check_tm2_spacing.py
+TM2_WORK := $(OWN_CHECK_WORK)/tm2
+.PHONY: tm2-spacing-top tm2-spacing-lane tm2-spacing-grid tm2-spacing-bad
+tm2-spacing-top:
+	$(TM2_CHECK) --expect-shapes $(TOP_RESULTS)/6_final.gds
+
+tm2-spacing-lane:
+	$(TM2_CHECK) --expect-none $(LANE_RESULTS)/6_final.gds
+
+# The top's TopMetal2 grid before routing, streamed from one stage's database.
+TM2_GRID_STAGE ?= 2_floorplan
+tm2-spacing-grid:
+	mkdir -p $(TM2_WORK)
+	GRID_DB=$(TOP_RESULTS)/$(TM2_GRID_STAGE).odb GRID_BOXES=$(TM2_WORK)/grid_$(TM2_GRID_STAGE).txt \
+	    openroad -exit -no_init -log $(TM2_WORK)/grid_$(TM2_GRID_STAGE).log tests/tm2_spacing/grid_boxes.tcl
+	$(PYTHON_EXE) tests/tm2_spacing/boxes_to_gds.py $(TM2_WORK)/grid_$(TM2_GRID_STAGE).txt \
+	    $(TM2_WORK)/grid_$(TM2_GRID_STAGE).gds vattern_top
+	$(TM2_CHECK) --expect-shapes $(TM2_WORK)/grid_$(TM2_GRID_STAGE).gds
+
+# The check must pass the legal pairs and report a violation, not an error,
+# once the 4 um pairs are added.
+tm2-spacing-bad:
+	mkdir -p $(TM2_WORK)
+	$(PYTHON_EXE) tests/tm2_spacing/make_gds.py --legal-only $(TM2_WORK)/legal.gds
+	$(PYTHON_EXE) tests/tm2_spacing/make_gds.py $(TM2_WORK)/bad.gds
+	$(TM2_CHECK) $(TM2_WORK)/legal.gds
+	@status=0; $(TM2_CHECK) $(TM2_WORK)/bad.gds || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "check_tm2_spacing returned $$status on the 4 um pairs"; exit 1; fi
+	@echo "check_tm2_spacing failed on the 4 um pairs, as it must"
+
+# Utilization at any stage: make top-utilization UTIL_STAGE=6_final
+UTIL_STAGE ?= 3_place
+.PHONY: lane-utilization top-utilization utilization-bad
+lane-utilization:
+	mkdir -p $(OWN_CHECK_WORK)
+	UTIL_LEVEL=lane UTIL_DB=$(LANE_RESULTS)/$(UTIL_STAGE).odb openroad -exit -no_init \
+	    -log $(OWN_CHECK_WORK)/utilization_lane_$(UTIL_STAGE).log scripts/utilization.tcl
+
+top-utilization:
+	mkdir -p $(OWN_CHECK_WORK)
+	UTIL_LEVEL=top UTIL_DB=$(TOP_RESULTS)/$(UTIL_STAGE).odb openroad -exit -no_init \
+	    -log $(OWN_CHECK_WORK)/utilization_top_$(UTIL_STAGE).log scripts/utilization.tcl
+
+# The script must fail when held to a bound below the lane's figure.
+utilization-bad:
+	mkdir -p $(OWN_CHECK_WORK)
+	@if UTIL_MAX=30 UTIL_LEVEL=lane UTIL_DB=$(LANE_RESULTS)/$(UTIL_STAGE).odb openroad -exit -no_init \
+	    -log $(OWN_CHECK_WORK)/utilization_bad.log scripts/utilization.tcl; then \
+	    echo "utilization passed a bound of 30%"; exit 1; \
+	fi
+	@grep -q "above 30%" $(OWN_CHECK_WORK)/utilization_bad.log || { echo "utilization did not measure"; exit 1; }
+	@echo "utilization failed on a bound of 30%, as it must"
+
+.PHONY: latency-report latency-report-bad
+latency-report:
+	scripts/latency_report.sh
+
+# The report must fail on a copy of the workload log in which channel 7 is
+# three cycles late.
+latency-report-bad: latency-report
+	awk '$$1 == "LATENCY" && $$3 == 7 { $$7 += 3 } { print }' build/latency/workload.log > build/latency/bad.log
+	@if scripts/latency_report.sh --log build/latency/bad.log; then \
+	    echo "latency_report passed a late channel"; exit 1; \
+	fi
+	@echo "latency_report failed on the late channel, as it must"
+
+# FLAT TIMING
+# Both levels timed as one netlist, each lane copy with its own SPEF path.
+# FLAT_TOP_PLACED times a placed top with estimated parasitics instead.
+FLAT_WORK := build/flat
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+FLAT_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
+FLAT_LANE_SPEF ?= $(LANE_RESULTS)/6_final.spef
+FLAT_LANE_ODB ?= $(LANE_RESULTS)/6_final.odb
+FLAT_TOP_PLACED ?=
+FLAT_OPTIONS ?= --fail-on-violation
+FLAT_INPUTS = TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TOP_ODB=$(FLAT_TOP_ODB) \
+    LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$(FLAT_LANE_SPEF) LANE_ODB=$(FLAT_LANE_ODB)
+FLAT_SCRIPT = scripts/flat_timing.sh $(FLAT_OPTIONS) $(if $(FLAT_TOP_PLACED),--top-placed $(FLAT_TOP_PLACED))
+FLAT_RESULT = $(FLAT_WORK)/$(if $(FLAT_TOP_PLACED),flat-placed,flat-final)
+
+.PHONY: flat-timing bus-segments flat-timing-bad
+flat-timing:
+	$(FLAT_INPUTS) $(FLAT_SCRIPT) $(FLAT_RESULT)
+
+# The segments are timed in the same sessions, one table a corner and mode.
+bus-segments: flat-timing
+	column -s, -t $(FLAT_RESULT)/bus_segments.csv
+
+# The run must fail on annotation when one net of the lane SPEF is renamed,
+# so that its parasitics reach no net in any lane copy.
+flat-timing-bad:
+	mkdir -p $(FLAT_WORK)/bad
+	awk '!done && /^\*[0-9]+ net[0-9]+$$/ { $$2 = "no_such_net"; done = 1 } { print }' \
+	    $(FLAT_LANE_SPEF) > $(FLAT_WORK)/bad/vattern_lane_renamed.spef
+	@if $(FLAT_INPUTS) LANE_SPEF=$(FLAT_WORK)/bad/vattern_lane_renamed.spef \
+	    $(FLAT_SCRIPT) $(FLAT_WORK)/bad/run > $(FLAT_WORK)/bad/run.log 2>&1; then \
+	    echo "flat_timing passed a lane SPEF with a renamed net"; exit 1; \
+	fi
+	@grep -q 'drivers without full parasitics' $(FLAT_WORK)/bad/run.log || \
+	    { echo "flat_timing failed on the renamed net, but not on annotation"; exit 1; }
+	@echo "flat_timing failed on the renamed lane SPEF net, as it must"
+
+# SIGN-OFF
+# Rebuilds both levels to GDS from the committed files, runs the sign-off
+# command on each level and the project's own checks on the final layouts.
+# It takes hours; make -k signoff runs every part even after a miss.
+SIGNOFF_THREADS := 8
+.PHONY: signoff lane-signoff top-signoff final-checks
+lane-signoff: lane-final
+	signoff run signoff/vattern_lane.toml -j $(SIGNOFF_THREADS)
+
+top-signoff: top-final top-backend-views lane-signoff
+	signoff run signoff/vattern_top.toml -j $(SIGNOFF_THREADS)
+
+final-checks: top-final
+	$(MAKE) -j1 lane-scan-sim top-scan-sim reset-xcheck latency-report
+	$(MAKE) -j1 tm2-spacing-lane tm2-spacing-top
+	$(MAKE) -j1 lane-utilization top-utilization UTIL_STAGE=6_final
+	$(MAKE) -j1 flat-timing
+
+signoff: lane-signoff top-signoff final-checks lane-handoff
+
 # FUNCTION
 FUNCTION_THREADS := 8
 .PHONY: top-function lane-function
 top-function:
-	signoff run signoff/vattern_top.toml --only lock,design,bench,mutants -j $(FUNCTION_THREADS) --out build/function/top
+	signoff run signoff/vattern_top.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_THREADS) --out build/function/top
 
 lane-function:
-	signoff run signoff/vattern_lane.toml --only lock,design,bench,mutants -j $(FUNCTION_THREADS) --out build/function/lane
+	signoff run signoff/vattern_lane.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_THREADS) --out build/function/lane
 
 # CONTINUOUS INTEGRATION
 # The function checks and the flow run side by side: 8 and 6 threads.
@@ -185,6 +312,7 @@ ci-flow:
 	$(MAKE) -j1 lane-check-floorplan-bad lane-check-sram-pins check-sram-pins-bad
 	$(MAKE) -j1 top-check-floorplan top-check-sram-pins top-early
 	$(MAKE) -j1 lane-scan-sim scan-sim-bad top-scan-sim
+	$(MAKE) -j1 lane-utilization top-utilization utilization-bad tm2-spacing-grid tm2-spacing-bad
 
 ci:
 	$(MAKE) -j2 ci-function ci-flow

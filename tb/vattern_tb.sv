@@ -1534,6 +1534,8 @@ module vattern_tb;
       $display("FIGURE energies_per_cycle %0.3f", 4.0 * window_words / window_cycles);
     $display("FIGURE latency_max_cycles %0d", spread_high);
     $display("FIGURE latency_spread_cycles %0d", spread_high - spread_low);
+    for (int c = 0; c < CHANNELS; c++)
+      $display("LATENCY channel %0d min %0d max %0d samples %0d", c, latency_low[c], latency_high[c], latency_count[c]);
     $display("FIGURE cycles %0d", cycle);
     if (spread_high != LATENCY || spread_low != LATENCY)
       error($sformatf("latency %0d to %0d cycles, expected %0d on every channel", spread_low, spread_high, LATENCY));
