@@ -428,12 +428,15 @@ Lane
   platform's 40 um default does not fit the 50 um band or the side gaps.
 
 Top
-  A 3:1 strip with west and east as the short edges. A west strip of about
-  50 um holds input capture and alignment. The four lanes follow with 40 um
-  channels. The east region of about 700 um holds the three 512x64 SRAMs turned
-  a quarter turn (191.34 um wide each, R90 or R270) side by side, each with a
-  register band on its pin side, then the framer, readout, APB and coefficient
-  control. A north band of at least 40 um above the lanes carries the clock
+  A 3:1 strip with west and east as the short edges. A west strip of 25 um
+  holds input capture and alignment. The four lanes follow with 40 um
+  channels. The east region of about 685 um holds the three 512x64 SRAMs turned
+  a quarter turn (191.34 um wide each, R90) side by side, each with a pin
+  channel on its east side for its read registers and frame buffer, then the
+  framer, readout, APB and coefficient control above them. A scan flop is
+  16.8 um wide, so the first pin channel (27.84 um) holds one a row and the
+  other two (40.2 um) two a row; the east channel also holds ``ro_data`` and
+  its word select. A north band of at least 40 um above the lanes carries the clock
   trunk, reset and test distribution and the few wires between the west strip
   and the east region. Turned, the SRAMs' Metal4 supply pins run east to west,
   so their macro grid lays Metal5 straps along them. The first estimate was
@@ -450,9 +453,10 @@ Derivation
   * Top: 176,946 um2 of cells and 450,307 um2 of latency SRAMs need 1,161,978 um2
     of free core at 54%. The height is set by the lane (1304.10 um) plus the
     north band (56.7 um) and the core margins, 1398.60 um. A width of three
-    times the height, 4190.88 um, leaves an east region of 660.6 um after the
-    50 um west strip, four lanes and three 39.76 um channels. The free core is
-    then the planned 54%.
+    times the height, 4190.88 um, leaves an east region of 685.6 um after the
+    25 um west strip, four lanes and three 39.76 um channels. The free core is
+    then the planned 54%. (The 50 um west strip of ``top-place-1`` held only a
+    fifth of its area in cells, and the east pin channels overfilled.)
   * The three latency SRAMs turned take 3 x 191.34 = 574 um of the east
     region's width. Unturned they would need 784.48 um plus margins, and the
     die could not be 3:1 at 54%.

@@ -11,13 +11,16 @@ export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0.3
-export HOLD_SLACK_MARGIN = 0.03
+# Hold is repaired on placement estimates, which put clocks and wires apart
+# from extraction, so a margin is kept.
+export HOLD_SLACK_MARGIN = 0.1
 
 # GLOBAL ROUTE
 # The flow's repair after global routing legalizes its buffers where the
 # resizer put them, often over a lane, and nothing moves them into the north
 # band there. It stays off, and this stage is timed without repair.
 export SKIP_INCREMENTAL_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 
 # DETAILED ROUTE AND FILL

@@ -13,8 +13,8 @@ proc snap {value grid} {
 # The four lanes stand on the south edge of the core in a row from west to
 # east. Every lane has the same orientation, so the east pins of one lane face
 # the west pins of the next at the same height.
-set west_strip 50.0
-set channel 40.0
+set west_strip 40.0
+set channel 32.0
 set lanes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "vattern_lane"} {
@@ -62,10 +62,20 @@ foreach inst [$block getInsts] {
 set srams [lsort $srams]
 
 set sram_width [ord::dbu_to_microns [[[$block findInst [lindex $srams 0]] getMaster] getHeight]]
+# The first pin channel holds one scan flop a row, enough for the first
+# bank's read registers and frame buffer. The other two share the rest, which
+# gives them two flops a row for a bank each, with the last frame buffer and
+# ro_data in the east channel.
 set lane_gap 4.0
-set pin_channel [expr {($core_right - $east_x - $lane_gap) / [llength $srams] - $sram_width}]
+set first_channel 27.84
+set free [expr {$core_right - $east_x - $lane_gap - [llength $srams] * $sram_width}]
+set wide_channel [expr {($free - $first_channel) / ([llength $srams] - 1)}]
+set pin_channels [list $first_channel]
+for {set index 1} {$index < [llength $srams]} {incr index} {
+    lappend pin_channels $wide_channel
+}
 set sram_x [expr {ceil(($east_x + $lane_gap) / $site_width - 1e-6) * $site_width}]
-foreach name $srams {
+foreach name $srams pin_channel $pin_channels {
     # place_macro checks a turned macro against the core with its unturned
     # outline, so the SRAMs are placed through the database.
     set inst [$block findInst $name]
@@ -113,6 +123,6 @@ foreach name $srams {
     }
 }
 
-puts [format "Lanes at y %.2f, channels %.1f um, gap to u_lane3 %.1f um, SRAM pin channels %.1f um" \
-    $core_y $channel $lane_gap $pin_channel]
+puts [format "Lanes at y %.2f, channels %.1f um, gap to u_lane3 %.1f um, SRAM pin channels %s um" \
+    $core_y $channel $lane_gap [lmap width $pin_channels {format %.1f $width}]]
 puts "Merged $merged SRAM tie cells"

@@ -70,5 +70,13 @@ repair_design_helper
 move_to_band
 repair_timing_helper
 move_to_band
+
+# HOLD
+# The joint repair stops short on hold (RSZ-0064) wherever a path's setup
+# already misses, and left -0.459 ns at the fast corner in a trial on run
+# top-place-3. Hold is repaired again on its own, so that a setup miss, which
+# the flow reports, never leaves a hold miss behind.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -match_cell_footprint -verbose
+move_to_band
 detailed_placement
 global_connect

@@ -5,14 +5,14 @@
 # is moved into a pin channel level with its bit, ahead of scan stitching and
 # of all repair, so that both see the final wires. The placer's own fences
 # are not used, because it counts fixed area of about one SRAM into each
-# channel region and diverges (GPL-0305). The third frame buffer shares the
-# middle channel, because the last one also holds ro_data and its word select.
+# channel region and diverges (GPL-0305). Each frame buffer shares the channel
+# of its bank, and the last one also holds ro_data and its word select.
 proc channel_of {name} {
     if {[regexp {^u_latency_buffer\.bank\\\[(\d)\\\]\.(data|u_clock_gate)} $name -> bank]} {
         return $bank
     }
     if {[regexp {^u_readout\.frame_buffer\\\[(\d)\\\]\.} $name -> word]} {
-        return [expr {min($word, 1)}]
+        return $word
     }
     if {[string match u_readout.ro_data* $name]} {
         return 2

@@ -47,9 +47,8 @@ foreach sram [$block getInsts] {
         # Registers that placement already left in the pin channel stay, since
         # piling them against the SRAM edge overfills the channel (DPL-0036).
         set register_box [$register getBBox]
-        set reach [ord::microns_to_dbu 40.0]
-        if {abs([$register_box yMin] - [$pin_box yMin]) < $reach
-            && abs(([$register_box xMin] + [$register_box xMax]) / 2 - ([$pin_box xMin] + [$pin_box xMax]) / 2) < $reach} {
+        set reach [ord::microns_to_dbu 60.0]
+        if {abs(([$register_box xMin] + [$register_box xMax]) / 2 - ([$pin_box xMin] + [$pin_box xMax]) / 2) < $reach} {
             continue
         }
         if {[$pin_box xMin] <= [$sram_box xMin]} {

@@ -64,6 +64,24 @@ proc link {source flops} {
     return $net
 }
 
+# A net that only a tie cell drives, or nothing, and one pin reads
+proc tied_only {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return 0
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            if {![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+                return 0
+            }
+        } else {
+            incr loads
+        }
+    }
+    return [expr {$loads == 1}]
+}
+
 # The last flop reaches a scan output through a buffer of its own beside the
 # port, so the port never loads a functional net.
 proc drive_port {net port name} {
@@ -72,8 +90,20 @@ proc drive_port {net port name} {
     foreach iterm [$port_net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
-            if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+            set master [[$driver getMaster] getName]
+            if {[string match sg13g2_tie* $master]} {
                 odb::dbInst_destroy $driver
+            } elseif {[string match sg13g2_buf* $master] && [tied_only [[$driver findITerm A] getNet]]} {
+                # The port buffer of a tied-off output goes with its tie cell,
+                # or it stays behind with an undriven input.
+                set input_net [[$driver findITerm A] getNet]
+                odb::dbInst_destroy $driver
+                foreach tie [$input_net getITerms] {
+                    if {[$tie isOutputSignal]} {
+                        odb::dbInst_destroy [$tie getInst]
+                    }
+                }
+                odb::dbNet_destroy $input_net
             } else {
                 $iterm disconnect
             }
