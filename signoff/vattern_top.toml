@@ -43,3 +43,49 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.3]
 output_ns = [0.0, 3.3]
+
+# Registers are word-aligned. An access starts in its setup cycle and ends
+# with PREADY, which the master samples only in the access phase, so PENABLE
+# carries nothing the slave needs.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "word-aligned registers ignore the byte address; the slave starts an access in its setup cycle, so PENABLE is not read (interface specification, APB port)"
+
+# Scan is inserted by the flow: compared in func, with the shift enable at 0
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "mux-D scan flops and the eight chains are added after synthesis, at the floorplan and after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_regs.acknowledge"]
+reason = "four-phase request and acknowledge between pclk and clk, each a level held until the other side answers, through two stages (specification, APB register file)"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_pclk_reset_sync.stage1", "u_pclk_reset_sync.stage2"]
+reason = "presetn is asserted asynchronously and released through the pclk reset synchronizer (specification, resets)"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_clk_reset_sync.stage1", "u_clk_reset_sync.stage2", "u_latency_buffer.u_enable_sync.stage1"]
+reason = "rst_n is asserted asynchronously and released through the clk reset synchronizer; the latency SRAM enables see it through a synchronizer of their own, so that their pins move only on clock edges"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_clk_reset_sync.stage2", "u_pclk_reset_sync.stage2"]
+reason = "each side of the APB handshake sees the other side's reset state through a two-stage synchronizer, so both edges of each reset are synchronized (specification, APB register file)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address", "u_apb.request_wdata", "u_apb.request_write", "u_regs.response_rdata", "u_regs.response_error"]
+reason = "held data of the handshake: loaded before the request (or the acknowledge) rises and unchanged until it falls, and read only after the synchronized level arrives"
