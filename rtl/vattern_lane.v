@@ -580,9 +580,10 @@ module vattern_lane #(
     assign scan_out = 7'd0;
 
     // ASSERTIONS
-    // No SRAM write while a sample with run bit 1 is in the SRAM stages
+    // No SRAM write while a sample with run bit 1 is in the SRAM stages. The
+    // SRAM reset copy has no reset of its own, so the check also waits for rst_n.
     always @(posedge clk) begin
-        if (sram_reset_n) begin
+        if (rst_n && sram_reset_n) begin
             assert (!((coef_write | taps_a_write | taps_b_write) & (run_stage[2] | run_stage[3] | run_stage[4])));
         end
     end

@@ -100,3 +100,30 @@ tree, so it is left out of placement rows. Area is the die.
      - 0
      - 0
      - 1.082
+   * - ``lane-route-3``
+     - lane
+     - GDS and full ``signoff run``: SIGNOFF PASS
+     - +0.644
+     - 0
+     - +0.231
+     - 0
+     - 0
+     - 1.082
+   * - ``top-route-1``
+     - top
+     - GDS (assembled) and full ``signoff run``: FAIL
+     - -12.698
+     - see record
+     - -2.047 slow, -1.702 fast
+     - 0 (60 iterations; detours)
+     - 312 (NW.b1)
+     - 5.829 (4179.36 x 1394.82 um)
+   * - ``flat-1``
+     - both
+     - flat timing of ``top-route-1`` with ``lane-route-3``
+     - -10.751
+     - -1111.5
+     - -1.945 fast
+     - n/a
+     - n/a
+     - n/a
