@@ -428,15 +428,16 @@ Lane
   platform's 40 um default does not fit the 50 um band or the side gaps.
 
 Top
-  A 3:1 strip with west and east as the short edges. A west strip of 25 um
-  holds input capture and alignment. The four lanes follow with 40 um
-  channels. The east region of about 685 um holds the three 512x64 SRAMs turned
-  a quarter turn (191.34 um wide each, R90) side by side, each with a pin
-  channel on its east side for its read registers and frame buffer, then the
-  framer, readout, APB and coefficient control above them. A scan flop is
-  16.8 um wide, so the first pin channel (27.84 um) holds one a row and the
-  other two (40.2 um) two a row; the east channel also holds ``ro_data`` and
-  its word select. A north band of at least 40 um above the lanes carries the clock
+  A 3:1 strip with west and east as the short edges. A west strip of 40 um
+  holds input capture and alignment, two capture flops a row. The four lanes
+  follow with 30 um channels, which carry only straight hops. The east region
+  of about 693 um holds the three 512x64 SRAMs turned a quarter turn
+  (191.34 um wide each, R90) side by side, each with a pin channel on its east
+  side for its read registers and frame buffer, then the framer, readout, APB
+  and coefficient control above them. A scan flop is 16.8 um wide and rows
+  keep 2.5 um from a macro's side, so the first pin channel (27.84 um) holds
+  one flop a row and the other two (44.1 um) two a row. The east channel also
+  holds ``ro_data`` and its word select. A north band of at least 40 um above the lanes carries the clock
   trunk, reset and test distribution and the few wires between the west strip
   and the east region. Turned, the SRAMs' Metal4 supply pins run east to west,
   so their macro grid lays Metal5 straps along them. The first estimate was
@@ -450,13 +451,14 @@ Derivation
     need a core of 1,065,525 um2 at 52%. At a core width of 824.16 um this is
     1292.8 um of core height, and the die is 830 x 1304.10 um with the core
     margins.
-  * Top: 176,946 um2 of cells and 450,307 um2 of latency SRAMs need 1,161,978 um2
-    of free core at 54%. The height is set by the lane (1304.10 um) plus the
-    north band (56.7 um) and the core margins, 1398.60 um. A width of three
-    times the height, 4190.88 um, leaves an east region of 685.6 um after the
-    25 um west strip, four lanes and three 39.76 um channels. The free core is
-    then the planned 54%. (The 50 um west strip of ``top-place-1`` held only a
-    fifth of its area in cells, and the east pin channels overfilled.)
+  * Top: the cells and the 450,307 um2 of latency SRAMs need about
+    1,162,000 um2 of free core at 54%. The height is set by the lane
+    (1304.10 um) plus the north band and the core margins, and a width of
+    three times the height leaves the east region after the 40 um west strip, four
+    lanes and three 30 um channels. In run ``top-route-2`` the die is
+    4183.20 x 1394.82 um with a 49.1 um north band and a 692.9 um east region,
+    and the free core is the planned 54%. (With a 50 um west strip and 40 um
+    channels, as in ``top-place-1``, the east pin channels overfilled.)
   * The three latency SRAMs turned take 3 x 191.34 = 574 um of the east
     region's width. Unturned they would need 784.48 um plus margins, and the
     die could not be 3:1 at 54%.

@@ -121,7 +121,8 @@ foreach {bus bus_mode inputs outputs} $bus_ports {
             record_paths $bus $driven
         }
 
-        # Exits to the top only; a hop into the next lane is found from its inputs.
+        # Outputs that the top reads. A chain that passes top buffers only on its
+        # way into the next lane ends there, and counts as that lane's hop.
         set leaving {}
         set read 0
         set open 0
@@ -155,7 +156,7 @@ dict for {key bits} $expected {
     set found 0
     dict for {segment rows} $segment_paths {
         lassign $segment segment_bus from to
-        if {$segment_bus eq $bus && (($side eq "in" && $to eq $lane) || ($side eq "out" && $from eq $lane && ![string match u_lane* $to]))} {
+        if {$segment_bus eq $bus && (($side eq "in" && $to eq $lane) || ($side eq "out" && $from eq $lane))} {
             set found 1
         }
     }

@@ -16,10 +16,9 @@ export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.1
 
 # GLOBAL ROUTE
-# The flow's repair after global routing legalizes its buffers where the
-# resizer put them, often over a lane, and nothing moves them into the north
-# band there. It stays off, and this stage is timed without repair.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The flow repairs again on the global routes. The hook wraps its repair
+# steps so that buffers left over a lane or a channel go into the north band
+# before legalization.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 

@@ -14,7 +14,7 @@ proc snap {value grid} {
 # east. Every lane has the same orientation, so the east pins of one lane face
 # the west pins of the next at the same height.
 set west_strip 40.0
-set channel 32.0
+set channel 30.0
 set lanes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "vattern_lane"} {

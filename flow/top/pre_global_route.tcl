@@ -21,6 +21,27 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 
+# SOUTH EDGE
+# The lane abstract leaves its bottom 3.56 um open, and the die margin below
+# the core is free of cells. In run top-route-1 the global router sent nets
+# along both, under the lanes, to dodge the east pin channels: one readout
+# select wire ran over 5 mm and loaded 1.2 pF. Both strips are blocked for
+# signal routing.
+set south_layers {Metal2 Metal3 Metal4 Metal5 TopMetal1}
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set lane_strip [ord::microns_to_dbu 3.78]
+foreach layer_name $south_layers {
+    set layer [$tech findLayer $layer_name]
+    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$core yMin]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "vattern_lane"} continue
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $lane_strip}]
+    }
+}
+
 # TopMetal1 is 1.64 um wide at 1.64 um spacing on a 2.28 um track pitch, so
 # only every other track takes a wire beside a via.
 set_global_routing_layer_adjustment TopMetal1 0.5
@@ -76,3 +97,21 @@ utl::info FLW 924 "Placed $count antenna diodes at lane pins and at the gates th
 global_connect
 detailed_placement
 check_placement
+
+# REPAIR ON THE GLOBAL ROUTES
+# The flow's repair after global routing would legalize new buffers wherever
+# the resizer put them, over a lane or in a channel, so each of its repair
+# steps is followed by the move into the north band.
+source [file join [file dirname [info script]] move_to_band.tcl]
+if {[info commands ::flow_repair_design_helper] eq ""} {
+    rename ::repair_design_helper ::flow_repair_design_helper
+    rename ::repair_timing_helper ::flow_repair_timing_helper
+    proc ::repair_design_helper {args} {
+        ::flow_repair_design_helper {*}$args
+        move_to_band
+    }
+    proc ::repair_timing_helper {args} {
+        ::flow_repair_timing_helper {*}$args
+        move_to_band
+    }
+}

@@ -35,9 +35,9 @@ set margin_x 20.16
 set margin_y 18.90
 # The west strip holds two capture flops a row, which its 156 vertical runs
 # to the first lane's pins also need. The lane channels carry only straight
-# hops, so 32 um serve, and the width saved goes to the east pin channels.
+# hops, so 30 um serve, and the width saved goes to the east pin channels.
 set west_strip 40.0
-set channel 32.0
+set channel 30.0
 set min_north_band 40.0
 set lane_row [expr {4 * $lane_width + 3 * $channel}]
 set needed [expr {($cell_area + $sram_area) / $utilization}]
