@@ -5,15 +5,15 @@ vattern_lane,bench_latency_max_cycles,18
 vattern_lane,bench_latency_spread_cycles,0
 vattern_lane,bench_workload_end_ns,198981
 vattern_lane,bench_workload_start_ns,106594
-vattern_lane,cell_area_um2,409160
-vattern_lane,core_area_um2,1.06544e+06
-vattern_lane,die_area_um2,1.0824e+06
+vattern_lane,cell_area_um2,410082
+vattern_lane,core_area_um2,1.06856e+06
+vattern_lane,die_area_um2,1.08554e+06
 vattern_lane,excepted_endpoints,0
 vattern_lane,exceptions,4
-vattern_lane,hold_slack_ns,0.231053
+vattern_lane,hold_slack_ns,0.181382
 vattern_lane,period_ns,8.316
-vattern_lane,power_mw,32.17
-vattern_lane,setup_slack_ns,0.644013
-vattern_lane,synth_cells,19251
+vattern_lane,power_mw,32.6688
+vattern_lane,setup_slack_ns,0.838461
+vattern_lane,synth_cells,19580
 vattern_lane,timed_endpoints,10781
-vattern_lane,wire_length_um,1.28508e+06
+vattern_lane,wire_length_um,1.25966e+06
