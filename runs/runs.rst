@@ -127,3 +127,12 @@ tree, so it is left out of placement rows. Area is the die.
      - n/a
      - n/a
      - n/a
+   * - ``lane-route-4``
+     - lane
+     - GDS and full ``signoff run`` on the frozen RTL: SIGNOFF PASS
+     - +0.838
+     - 0
+     - +0.181
+     - 0
+     - 0
+     - 1.086 (830 x 1307.88 um)

@@ -16,9 +16,12 @@ export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.1
 
 # GLOBAL ROUTE
-# The flow repairs again on the global routes. The hook wraps its repair
-# steps so that buffers left over a lane or a channel go into the north band
-# before legalization.
+# The flow's repair on the global routes (508 resized, 118 buffers) left a
+# congestion that its incremental reroute refuses (GRT-0232, run
+# top-route-2's second attempt), so it stays off and the stage is timed
+# without repair. The hook still wraps the repair steps with the move into
+# the north band for when it is turned on.
+export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 

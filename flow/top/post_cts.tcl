@@ -72,11 +72,12 @@ repair_timing_helper
 move_to_band
 
 # HOLD
-# The joint repair stops short on hold (RSZ-0064) wherever a path's setup
-# already misses, and left -0.459 ns at the fast corner in a trial on run
-# top-place-3. Hold is repaired again on its own, so that a setup miss, which
-# the flow reports, never leaves a hold miss behind.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -match_cell_footprint -verbose
+# The joint repair stops short on hold (RSZ-0064), and left -0.354 ns at the
+# fast corner in run top-route-2. Hold is repaired once more on its own. With
+# -allow_setup_violations that pass strung ten delay cells onto the path from
+# u_lane3's energy strobe to the readout flags (-5.7 ns setup at global
+# route), so it keeps setup whole.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 move_to_band
 detailed_placement
 global_connect

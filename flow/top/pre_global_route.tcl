@@ -15,11 +15,17 @@ foreach inst [$block getInsts] {
 
 # EAST PIN CHANNELS
 # Every latency SRAM pin reaches the logic north of the SRAMs up its pin
-# channel, where the shared Metal2 and Metal3 reductions left a global route
-# overflow of 424 in a trial on run top-place-3. The top holds few cells
-# outside the channels, so it keeps more of both layers everywhere.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
+# channel, and over the SRAMs only TopMetal1 runs north to south. With the
+# south strips blocked, global route overflowed by 95 there (run
+# top-route-2's first attempt) at reductions of 0.3 on Metal2 and Metal3 and
+# 0.5 on TopMetal1, and by 0 in a trial at 0.15, 0.15 and 0.3. The top holds
+# few cells, so the detailed router has room for these.
+set_global_routing_layer_adjustment Metal2 0.15
+set_global_routing_layer_adjustment Metal3 0.15
+
+# A residue of one or two overflows, which the detailed router clears, still
+# stopped the stage (GRT-0116 with a total of 1 in run top-route-2).
+set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
 
 # SOUTH EDGE
 # The lane abstract leaves its bottom 3.56 um open, and the die margin below
@@ -43,8 +49,8 @@ foreach layer_name $south_layers {
 }
 
 # TopMetal1 is 1.64 um wide at 1.64 um spacing on a 2.28 um track pitch, so
-# only every other track takes a wire beside a via.
-set_global_routing_layer_adjustment TopMetal1 0.5
+# a track beside a via is often lost.
+set_global_routing_layer_adjustment TopMetal1 0.3
 
 # LANE PIN DIODES
 # The lane abstract carries no antenna figures, so a net that the top routes

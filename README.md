@@ -73,14 +73,28 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the
-four-state reset simulation, the scan shift simulation, the lane and top flows
-through placement with their
-checks (unconstrained endpoints, unmatched constraints, legal macros, connected
-supplies, floorplan and scan targets, SRAM pin registers), each own check once on
-a bad input, and `signoff run --early` on both placed levels.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both
+levels, the four-state reset simulation, the scan shift simulation, the lane
+and top flows through placement with their checks (unconstrained endpoints,
+unmatched constraints, legal macros, connected supplies, floorplan and scan
+targets, SRAM pin registers, utilization, the TopMetal2 grid), each own check
+once on a bad input, and `signoff run --early` on both placed levels. It takes
+about 10 minutes on 14 threads.
 
-Other targets: `make lane-place`, `make top-place`, `make top-timing`,
+The sign-off of the whole design, which takes a few hours:
+
+    make -k signoff
+
+It rebuilds both levels to GDS from the committed files, runs `signoff run`
+on the lane and then on the top (whose `levels` check needs the lane's
+passing run), and the own checks on the final layouts: scan shift, reset
+simulation, channel latency, TopMetal2 spacing, utilization and flat timing
+with the bus segments. The lane's hand-off views (LEF, Liberty per corner,
+netlist, SPEF, GDS) are copied to `build/handoff/vattern_lane/`
+(`make lane-handoff`).
+
+Other targets: `make lane-final`, `make top-final`, `make top-timing`,
+`make flat-timing`, `make bus-segments`, `make latency-report`,
 `make lane-picture`, `make top-picture`. Each flow stage reruns only when the
 content of its inputs changes.
 
@@ -104,3 +118,11 @@ These cover what `signoff` does not measure.
 | `scripts/check_sram_pins.tcl` | every SRAM pin register free of asynchronous reset | a copy with one such reset reconnected (`make check-sram-pins-bad`) |
 | `scripts/scan_shift_sim.sh` | a pattern through every scan chain of the placed lane and top, every SRAM `A_MEN` low in shift | a copy with two scan inputs swapped (`make scan-sim-bad`) |
 | `scripts/reset_xcheck.sh` | no control output unknown after reset (Icarus, four-state) | a run without reset (`make reset-xcheck-bad`) |
+| `scripts/check_tm2_spacing.py` | TopMetal2 lines over 5 um wide keep 5 um to any line beside them for over 50 um; the lane has no TopMetal2 | a generated layout with two 6 um lines 4 um apart (`make tm2-spacing-bad`) |
+| `scripts/utilization.tcl` | utilization by the architecture's definition at any stage | a bound of 30% (`make utilization-bad`) |
+| `scripts/latency_report.sh` | measured latency of each of the 12 channels, all equal and at most 27 cycles | a log with channel 7 three cycles late (`make latency-report-bad`) |
+| `scripts/flat_timing.sh`, `scripts/bus_segments.tcl` | both levels timed flat with each lane's SPEF under its instance, both corners and modes; setup slack of every station-to-station bus segment | a lane SPEF with one net renamed (`make flat-timing-bad`) |
+
+The kit's own TM2.bR rule in its DRC deck reported nothing on the bad layout
+above (a wide line's own wide part shields it), so the script measures the
+spacing itself rather than mirroring that rule.
