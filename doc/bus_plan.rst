@@ -5,7 +5,7 @@ Every bus between the west strip, the four lanes and the east region is
 registered at each lane it passes, so a bus is a chain of short hops from one
 station to the next. A station is the register group that captures the bus.
 One lane layout serves all four positions, so every inter-lane wire runs
-straight across the 39.76 um channel from an east pin of lane ``p`` to the
+straight across the 30 um channel from an east pin of lane ``p`` to the
 west pin of lane ``p+1`` at the same height.
 
 Buses and stations
@@ -104,12 +104,7 @@ bottom edge, on the 0.42 um Metal3 track).
 
 The energy, request and response heights follow from the script's floor of
 830 um and its pitch of two tracks. The sample pitch depends on the band's
-bottom edge and is fixed only when the lane database is rebuilt. The lane
-copy used for the development run below is older and still has every row at
-1.68 um pitch: response 352.38 to 459.90 um, request 461.58 to 590.94 um,
-strobe and run 592.62 and 594.30 um, samples 595.98 to 856.38 um and energies
-792.54 to 1116.78 um. Its pin pairs face each other as they do in the current
-script, so the hops were straight there too.
+bottom edge, which the lane outline sets.
 
 Segment slack
 -------------
@@ -122,12 +117,11 @@ of a bus and groups it by the station where it starts and ends.
 ``make bus-segments`` prints the combined table, and each session leaves
 ``bus_segments.csv`` and a text table in its report.
 
-The figures below come from the development run ``flat-placed``. It used the
-placed top (``3_place``) with parasitics estimated from placement, an older
-routed lane with its extracted SPEF, and ideal clocks at both levels, because
-the top has no clock tree yet. They will be replaced by the run
-``flat-final`` on the routed top. Setup is at the slow corner, hold at the
-fast corner, ``func`` for the data buses and ``shift`` for scan.
+The figures below come from run ``flat-1``: the routed top of
+``top-route-1`` with its extracted SPEF and clock tree, and the routed lane of
+``lane-route-3`` with its SPEF read under each of the four instances. Setup is
+at the slow corner and hold at the fast corner, ``func`` for the data buses
+and ``shift`` for scan.
 
 .. list-table::
    :header-rows: 1
@@ -142,116 +136,199 @@ fast corner, ``func`` for the data buses and ``shift`` for scan.
      - ``u_capture``
      - lane 0
      - 158
-     - 1.963
-     - 0.733
+     - 4.688
+     - 0.518
    * - Samples
-     - lane 0, 1, 2
-     - lane 1, 2, 3
-     - 119 each
-     - 3.782
-     - 0.976
+     - lane 0
+     - lane 1
+     - 119
+     - 3.155
+     - 0.867
+   * - Samples
+     - lane 1
+     - lane 2
+     - 119
+     - 3.152
+     - 0.849
+   * - Samples
+     - lane 2
+     - lane 3
+     - 119
+     - 2.991
+     - 0.970
    * - Energies
-     - lane 0, 1, 2
-     - lane 1, 2, 3
-     - 144 each
-     - 3.560
-     - 0.989
+     - lane 0
+     - lane 1
+     - 144
+     - 2.851
+     - 0.896
+   * - Energies
+     - lane 1
+     - lane 2
+     - 144
+     - 2.847
+     - 0.878
+   * - Energies
+     - lane 2
+     - lane 3
+     - 144
+     - 2.697
+     - 0.998
    * - Energies
      - lane 3
      - ``u_framer``
      - 78
-     - 2.826
-     - 0.489
+     - 0.347
+     - -0.964
    * - Energies
-     - lane 3 (``energy_strobe``)
+     - lane 3
      - ``u_readout``
      - 62
-     - -0.029
-     - 0.966
+     - -2.203
+     - 0.202
    * - Coefficient request
      - ``u_coef_ctrl``
      - lane 3
      - 78
-     - 4.726
-     - 0.709
+     - 4.647
+     - 0.594
    * - Coefficient request
-     - lane 3, 2, 1
-     - lane 2, 1, 0
-     - 78 each
-     - 3.771
-     - 0.919
+     - lane 3
+     - lane 2
+     - 78
+     - 3.297
+     - 0.721
+   * - Coefficient request
+     - lane 2
+     - lane 1
+     - 78
+     - 3.204
+     - 0.874
+   * - Coefficient request
+     - lane 1
+     - lane 0
+     - 78
+     - 3.165
+     - 0.844
    * - Coefficient response
-     - lane 0, 1, 2
-     - lane 1, 2, 3
-     - 65 each
-     - 4.447
-     - 1.033
+     - lane 0
+     - lane 1
+     - 65
+     - 4.127
+     - 0.860
+   * - Coefficient response
+     - lane 1
+     - lane 2
+     - 65
+     - 4.126
+     - 0.842
+   * - Coefficient response
+     - lane 2
+     - lane 3
+     - 65
+     - 3.956
+     - 0.966
    * - Coefficient response
      - lane 3
      - ``u_coef_ctrl``
      - 65
-     - 5.352
-     - 0.559
+     - 4.851
+     - 0.434
    * - Coefficient response
      - lane 3
      - ``u_regs``
      - 3
-     - 4.462
-     - 0.980
+     - 4.837
+     - 0.020
    * - Scan
      - ``u_capture``
      - lane 0
      - 7
-     - 37.093
-     - 0.824
+     - 37.011
+     - 0.557
    * - Scan
-     - lane 0, 1
-     - lane 1, 2
-     - 7 each
-     - 36.377
-     - 0.972
+     - ``u_capture``
+     - lane 3
+     - 3
+     - 33.436
+     - 0.503
+   * - Scan
+     - lane 0
+     - lane 1
+     - 7
+     - 36.011
+     - 0.899
+   * - Scan
+     - lane 1
+     - lane 2
+     - 7
+     - 36.014
+     - 0.881
+   * - Scan
+     - lane 2
+     - ``u_capture``
+     - 3
+     - 32.657
+     - 0.911
    * - Scan
      - lane 2
      - lane 3
+     - 4
+     - 35.905
+     - 1.002
+   * - Scan
+     - lane 3
+     - ``u_capture``
+     - 1
+     - 36.774
+     - 0.879
+   * - Scan
+     - lane 3
+     - ``u_coef_ctrl``
+     - 1
+     - 37.992
+     - 0.499
+   * - Scan
+     - lane 3
+     - ``u_framer``
      - 3
-     - 36.377
-     - 0.972
+     - 35.879
+     - 0.568
+   * - Scan
+     - lane 3
+     - ``u_latency_buffer``
+     - 1
+     - 37.759
+     - 0.233
+   * - Scan
+     - lane 3
+     - ``u_readout``
+     - 1
+     - 32.188
+     - 2.688
 
-The three inter-lane hops of a bus give the same figure to the picosecond,
-because the lane copies are identical, the estimated channel wires are equal
-and the clocks are ideal. With the top's tree and extracted channel wires we
-expect them to differ.
+Findings
+--------
 
-Findings of the development run
--------------------------------
-
-* The only setup miss is ``energy_strobe_out`` of lane 3, which the readout
-  decodes in the same cycle through 35 cells after the lane's register
-  (``u_readout.entry[6].invalid_flag``, -0.029 ns). The strobe leaves the lane
-  through a hold buffer of 0.65 ns. The framer's registers take the same
-  strobe with 2.8 ns to spare, so a readout that used the framer's registered
-  copy would not meet this path at all. The change is to the RTL and has not
-  been made.
-* In ``shift``, four of the seven chains leave lane 2 for ``u_capture`` in
-  the west strip and return to lane 3, and the chains end in the east region
-  in ``u_coef_ctrl``, ``u_framer`` and ``u_latency_buffer``. The top's scan
-  stitch orders top flops into the lane chains wherever they sit. Slack is
-  not at risk at 40 ns (36.3 ns or more), but each detour is a wire back
-  across two lanes and the west strip.
-* Hold at the fast corner is met on every segment. The hold misses of the run
-  (-0.443 ns slow, -0.172 ns fast) are inside the east region. The ten worst
-  at the slow corner are at the latency buffer's data pins, and the placed
-  top has had no hold repair yet.
+* Every hop between lanes meets setup with 2.7 ns or more and hold with
+  0.85 ns or more. The three hops of a bus differ by up to 0.16 ns, the last
+  one (into lane 3) being the slowest.
+* ``energy_strobe_out`` of lane 3 misses setup into the readout by 2.2 ns.
+  The readout decodes the strobe in the same cycle through about 35 cells, and
+  in ``top-route-1`` some of those nets were detoured under the lanes by the
+  global router. The framer takes the same strobe with 0.35 ns to spare.
+* Lane 3 to the framer misses hold at the fast corner by 0.96 ns
+  (``write_index``), where the top's tree clocks the framer late.
+* In ``shift``, three chains leave lane 2 for ``u_capture`` in the west strip
+  and return to lane 3, and the chains end in the east region. Slack is not at
+  risk at 40 ns (32 ns or more).
 
 Open points
 -----------
 
-* All figures are estimates until ``flat-final`` runs on the routed top with
-  its extracted SPEF and clock tree, and on the lane built with the current
-  pin script.
-* The hop wires across the channels are not routed in the placed top, so the
-  layer each one takes is not yet known. The table of layers above gives the
-  pin layers only.
+* The top of ``top-route-1`` predates the south-strip blockage and the other
+  fixes of its record, so the energy and readout figures above are expected
+  to change with the next routed top.
 * ``u_latency_buffer.u_enable_sync.stage1`` is reported unconstrained in
   ``func``. Its D input comes from the ``rst_n`` pin, which has a maximum
   delay but no input delay in the top constraints.

@@ -83,15 +83,18 @@ the bench run or flow run that covers it. Bench runs are named by their
      - The three 512x64 SRAMs are turned a quarter turn and placed side by
        side in an east region of about 700 um, with a macro grid of Metal5
        straps along their turned supply pins.
-     - Run ``top-place-1`` (3.00:1, 54.6%) and the top floorplan check
+     - Run ``top-place-1`` (3.00:1, 54.6%), the top floorplan check, and the
+       top's sign-off in ``top-route-1``, where ``grid``, ``macros`` and ``ir``
+       (0.18%) pass with the SRAMs reached by their macro grid
    * - S8
      - Hold was checked at the fast corner only. An SRAM address hold repaired
        there failed at the slow corner by 50 ps, because SRAM hold grows faster
        than delay-cell delay.
      - serious
      - Setup and hold repaired and met at both corners.
-     - Run ``lane-route-2``: hold met at the slow, typical and fast corners in
-       the lane's sign-off (+0.287 ns). The top is not routed yet.
+     - Run ``lane-route-4``: hold met at the slow, typical and fast corners in
+       the lane's sign-off (+0.181 ns). Not met at the top: -2.047 ns in
+       ``top-route-1`` (open).
    * - M1
      - The tie-off sentence would have grounded the energy inputs of lanes 1
        to 3.

@@ -16,15 +16,16 @@ foreach inst [$block getInsts] {
 # EAST PIN CHANNELS
 # Every latency SRAM pin reaches the logic north of the SRAMs up its pin
 # channel, and over the SRAMs only TopMetal1 runs north to south. With the
-# south strips blocked, global route overflowed by 95 there (run
-# top-route-2's first attempt) at reductions of 0.3 on Metal2 and Metal3 and
-# 0.5 on TopMetal1, and by 0 in a trial at 0.15, 0.15 and 0.3. The top holds
-# few cells, so the detailed router has room for these.
-set_global_routing_layer_adjustment Metal2 0.15
-set_global_routing_layer_adjustment Metal3 0.15
+# south strips blocked, global route overflowed by 95 there at reductions of
+# 0.3 on Metal2 and Metal3 and 0.5 on TopMetal1, and still by 1 at 0.15, 0.15
+# and 0.3, which stopped the flow's incremental reroute after power recovery
+# (GRT-0116, run top-route-2). The top holds few cells, so the detailed
+# router has room for the smaller reductions.
+set_global_routing_layer_adjustment Metal2 0.1
+set_global_routing_layer_adjustment Metal3 0.1
 
-# A residue of one or two overflows, which the detailed router clears, still
-# stopped the stage (GRT-0116 with a total of 1 in run top-route-2).
+# A residue of overflow, which the detailed router clears, must not stop the
+# first global route.
 set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
 
 # SOUTH EDGE
@@ -50,7 +51,7 @@ foreach layer_name $south_layers {
 
 # TopMetal1 is 1.64 um wide at 1.64 um spacing on a 2.28 um track pitch, so
 # a track beside a via is often lost.
-set_global_routing_layer_adjustment TopMetal1 0.3
+set_global_routing_layer_adjustment TopMetal1 0.2
 
 # LANE PIN DIODES
 # The lane abstract carries no antenna figures, so a net that the top routes

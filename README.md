@@ -10,60 +10,70 @@ is four instances of one hardened lane partition (`vattern_lane`, three channels
 each) under a top level (`vattern_top`) with input capture, the latency buffer,
 the framer, the readout and an APB register file.
 
-![Top level after placement, run top-place-2](runs/top_place_2.png)
+![Top level after routing, run top-route-1](runs/top_route_1.png)
 
-The top after placement (run `top-place-2`): the west strip, the four lanes with
-40 um channels, and the east region with the three latency SRAMs turned.
+The assembled block after routing (run `top-route-1`): the west strip, the
+four lanes, and the east region with the three latency SRAMs turned and
+their pin channels.
 
 ## Targets and results
 
-The design is **not signed off**. The lane is routed to GDS, and its second
-full `signoff run` (`lane-route-2`) passes every check but `electrical` (17 SRAM
-pins over their slew or load limits) and `record`. The top is placed, but its
-global route still overflows over the east region (4,772 in a trial on run
-`top-place-2`, down from 17,871), so it has no
-routed database or GDS yet. Open misses stand in `signoff/pending`.
+The design is **not signed off**. The lane alone is: `signoff run` gives SIGNOFF
+PASS on its routed layout (`lane-route-4`, on the frozen RTL). The top is
+routed to an assembled GDS and has had its first full `signoff run`
+(`top-route-1`), which fails: the global router detoured some top nets under
+the lanes, which breaks setup, hold, slew and load, and the configuration
+lacked its crossing and scan entries. The fixes are in the flow and the
+configuration, and their run is the next one. Open misses stand in
+`signoff/pending`.
 
-| Target (requirements) | Measured | Run | Commit |
-|---|---|---|---|
-| 12 energies per crossing, 4.0 per cycle | 4.0 | bench `workload` | `90f99b7` |
-| Latency at most 27 cycles | 18 cycles | bench `workload` | `90f99b7` |
-| Latency equal for all 12 channels | spread 0 | bench `workload` | `90f99b7` |
-| Setup at 8.316 ns, slow corner, lane | lane +0.745 ns, routed and extracted (sign-off) | `lane-route-2` | `f67a81b` |
-| Setup at 8.316 ns, slow corner, top | WNS +0.194 ns after placement (not routed) | `top-place-2` | `f5afec7` |
-| Hold at both corners | lane +0.287 ns over all corners (sign-off); top not routed | `lane-route-2` | `f67a81b` |
-| Lane starting utilization 52% | 52.00% | `lane-place-2` | `90f99b7` |
-| Top 3:1 outline, 54% starting utilization | 4190.88 x 1398.60 um (3.00:1), 54.3% | `top-place-2` | `f5afec7` |
-| Channels at most 40 um | 39.76 um | `top-place-1` | `062809a` |
-| Cells: 17,000 per lane, 13,000 top | 18,263 logic cells per lane (TAPS 5), 6,488 top | `lane-synth-taps`, `top-place-1` | `90f99b7`, `062809a` |
-| Static IR drop 3% (1.5% per level) | lane 0.12% (sign-off); top not run | `lane-route-2` | `f67a81b` |
-| TopMetal2 spacing (TM2.bR) | held by construction, not measured | | |
-| Flat timing with extracted parasitics | not run | | |
+| Target (requirements) | Measured | Run |
+|---|---|---|
+| 12 energies per crossing, 4.0 per cycle | 4.0 | bench `workload` |
+| Latency at most 27 cycles, equal for all 12 channels | 18 cycles for each channel, spread 0 | bench `workload`, `make latency-report` |
+| Setup at 8.316 ns, slow corner, lane | +0.838 ns (sign-off, extracted) | `lane-route-4` |
+| Hold at both corners, lane | +0.181 ns over all corners (sign-off) | `lane-route-4` |
+| Setup and hold, top | setup -12.698 ns, hold -2.047 ns (sign-off): not met | `top-route-1` |
+| Flat timing across both levels | setup -10.751 ns, hold -1.945 ns: not met | `flat-1` |
+| Lane starting utilization 52% | 52.0% | `lane-place-2`, floorplan check |
+| Top 3:1 outline, 54% starting utilization | 3.00:1, 54.0% | `top-route-1`, floorplan check |
+| Channels at most 40 um | 30 um (32 um in `top-route-1`) | floorplan check |
+| Cells: 17,000 per lane, 13,000 top | 18,514 logic cells per lane, 6,045 top | `lane-route-4`, `top-route-1` |
+| Static IR drop 3% (1.5% per level) | lane 0.09%, top 0.18% (sign-off) | `lane-route-4`, `top-route-1` |
+| TopMetal2 spacing (TM2.bR) | no line over 5 um wide on the top's grid; not yet run on a routed top | `make tm2-spacing-grid` |
+| GDS of lane, top and assembled block | lane and assembled block (`top-route-1`) | |
 
 Bench figures come from `signoff run signoff/vattern_top.toml --only design,bench`.
-Placement slack is on placement-estimated parasitics with ideal clocks, scan flops,
-clock gates, 5% derates and 250 ps uncertainty. The run records are in `runs/`.
+The run records are in `runs/`, with the table of runs in `runs/runs.rst`.
+
+RTL freeze: the RTL is frozen at commit `4ff99da`. Later RTL changes need a
+reason from a report, a review or a failing test.
 
 ## Status
 
 Closed:
 
-- Specification, interface and review table (`doc/`).
+- Specification, interface, bus plan and review table (`doc/`).
 - Bit-exact model (`model/`), full RTL (`rtl/`) and the self-checking bench
-  (`tb/`, ten runs). The bench passes on both levels. Coverage of the top is 100%
-  of lines and branches. Mutants caught: top 29 of 30 and 19 of 20, lane 28 of
-  30 and 19 of 20.
+  (`tb/`, ten runs). The bench passes on both levels, and coverage is 100% of
+  lines and branches (in CI). Mutants caught: top 29 of 30 and 19 of 20, lane
+  28 of 30 and 19 of 20.
 - Constraints for both levels and modes (`constraints/`), the flow hooks
-  (`flow/`), scan replacement and eight chains, and both levels placed on the
-  designed floorplan.
+  (`flow/`), scan replacement and eight chains.
+- The lane: routed, GDS, SIGNOFF PASS, and its hand-off views (LEF, Liberty at
+  slow, typical and fast, each written in a session of its own, netlist, SPEF).
 
 Open:
 
-- Lane: slew and load at 17 SRAM pins on nets that cross taps B, and the
-  hand-off views (LEF, Liberty, netlist, SPEF).
-- Top: the east region floorplan, whose trial global route still overflows
-  by 4,772 (`top-place-2`); the clock tree stage; then routing, GDS, full sign-off, flat timing across the
-  levels, the bus plan's segment slack and the TopMetal2 spacing measurement.
+- Top: timing, slew and load on the detoured nets, clock port skew and slew,
+  312 NW.b1 markers beside the third latency SRAM, and the configuration
+  gaps of `top-route-1` (see `runs/top-route-1.rst`). The flow now blocks the
+  south strips for signal routing, keeps 2.5 um rows halos beside macros,
+  removes the dangling scan port buffers and uses smaller global-route
+  reductions; the sign-off configuration now lists the crossings, scan
+  insertion and unread APB inputs.
+- Flat timing and the bus plan's segment slack are measured (`flat-1`) but
+  not met.
 - The locked planned cell counts (34,000 lane, 26,000 top) are twice the
   requirements' estimates; listed in `signoff/pending`.
 
