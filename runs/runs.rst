@@ -136,3 +136,12 @@ tree, so it is left out of placement rows. Area is the die.
      - 0
      - 0
      - 1.086 (830 x 1307.88 um)
+   * - ``top-route-2``
+     - top
+     - detailed route (not finished): 9 violations after 64 iterations
+     - -2.75 (global route)
+     - -202.9 (global route)
+     - -0.256 fast (tree)
+     - 0
+     - not run
+     - 5.835 (4183.20 x 1394.82 um)

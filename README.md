@@ -24,8 +24,10 @@ routed to an assembled GDS and has had its first full `signoff run`
 (`top-route-1`), which fails: the global router detoured some top nets under
 the lanes, which breaks setup, hold, slew and load, and the configuration
 lacked its crossing and scan entries. The fixes are in the flow and the
-configuration, and their run is the next one. Open misses stand in
-`signoff/pending`.
+configuration. Their run (`top-route-2`) reached zero global-route overflow
+with no detours and 4 slew and 1 load miss at global route, but its detailed
+route had not finished when this state was recorded, so it has no sign-off
+yet. Open misses stand in `signoff/pending`.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
