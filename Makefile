@@ -104,6 +104,16 @@ lane-final: lane-route
 	$(call run_stage,$(LANE_STAMPS)/final,$(LANE_FINAL_INPUTS),$(THREADS),$(LANE_RESULTS)/6_final.gds,\
 	    $(LANE_BACKEND_FLOW) do-finish && $(LANE_BACKEND_FLOW) do-gds)
 
+# The lane's parasitics as sign-off extracts them, for its timing views and
+# flat timing (extract_spef.tcl).
+CORNER_RC_SCRIPTS := flow/common/extract_spef.tcl flow/common/extract_corners.tcl flow/common/corner_rc.tcl
+LANE_RC_SPEF := $(LANE_RESULTS)/6_final_rc.spef
+.PHONY: lane-rc-spef
+lane-rc-spef: lane-final
+	$(call run_stage,$(LANE_STAMPS)/rc_spef,$(LANE_STAMPS)/final $(CORNER_RC_SCRIPTS),,$(LANE_RC_SPEF),\
+	    EXTRACT_DB=$(LANE_RESULTS)/6_final.odb EXTRACT_SPEF=$(LANE_RC_SPEF) \
+	    openroad -exit -no_init -threads $(THREADS) -log $(LANE_WORK)/rc_spef.log flow/common/extract_spef.tcl)
+
 # Timing of one stage's database at both corners: make lane-timing LANE_TIMING_STAGE=5_1_grt
 LANE_TIMING_STAGE ?= 6_final
 .PHONY: lane-timing
@@ -146,6 +156,34 @@ reset-xcheck-bad:
 	    echo "reset_xcheck passed without a reset"; exit 1; \
 	fi
 	@echo "reset_xcheck failed without a reset, as it must"
+
+# The framer and readout against their copies before the registered read
+# select: k-induction, and a bounded run as a second opinion. The deep bound
+# runs outside CI: sby -f -d build/readout_equivalence/deep_run
+# tests/readout_equivalence/readout_equivalence.sby deep
+READOUT_EQUIV := tests/readout_equivalence
+READOUT_EQUIV_WORK := build/readout_equivalence
+.PHONY: readout-equivalence readout-equivalence-bad
+readout-equivalence:
+	$(READOUT_EQUIV)/build_model.sh rtl/vattern_readout.v $(READOUT_EQUIV_WORK)/model
+	sby -f -j 2 --prefix $(READOUT_EQUIV_WORK)/readout_equivalence $(READOUT_EQUIV)/readout_equivalence.sby induction bmc
+
+# The bounded run must find a difference at the ports once the other-epoch term
+# of the overwrite check is inverted in a copy of the readout.
+readout-equivalence-bad:
+	mkdir -p $(READOUT_EQUIV_WORK)
+	sed 's/address_match & ~epoch_match/address_match \& epoch_match/' rtl/vattern_readout.v \
+	    > $(READOUT_EQUIV_WORK)/vattern_readout_fault.v
+	@if cmp -s rtl/vattern_readout.v $(READOUT_EQUIV_WORK)/vattern_readout_fault.v; then \
+	    echo "readout_equivalence found no other-epoch term to invert"; exit 1; \
+	fi
+	$(READOUT_EQUIV)/build_model.sh $(READOUT_EQUIV_WORK)/vattern_readout_fault.v $(READOUT_EQUIV_WORK)/fault_model --ports-only
+	@status=0; sby -f -d $(READOUT_EQUIV_WORK)/fault_run $(READOUT_EQUIV)/readout_equivalence.sby fault \
+	    > $(READOUT_EQUIV_WORK)/fault_run.log || status=$$?; \
+	if [ $$status -ne 2 ]; then echo "readout_equivalence returned $$status on the inverted term"; exit 1; fi
+	@grep -q 'Assert failed' $(READOUT_EQUIV_WORK)/fault_run.log || \
+	    { echo "readout_equivalence failed on the inverted term, but on no assertion"; exit 1; }
+	@echo "readout_equivalence failed on the inverted other-epoch term, as it must"
 
 .PHONY: lane-scan-sim top-scan-sim scan-sim-bad
 lane-scan-sim: lane-place
@@ -244,15 +282,63 @@ latency-report-bad: latency-report
 	fi
 	@echo "latency_report failed on the late channel, as it must"
 
+# SCAN ORDER
+# The check must fail when the west strip segment of chain 0 follows u_lane2
+# in its copy of the placed database.
+.PHONY: top-check-floorplan-bad
+top-check-floorplan-bad: top-place
+	@if CHECK_STAGE=place CHECK_SWAP_SEGMENTS=1 CHECK_DB=$(TOP_RESULTS)/3_place.odb TOP_LANE_VIEWS=$(TOP_LANE_VIEWS) \
+	    openroad -exit -no_init -log $(TOP_WORK)/check_place_bad.log scripts/check_top_floorplan.tcl > /dev/null; then \
+	    echo "check_top_floorplan passed a chain that runs back west"; exit 1; \
+	fi
+	@grep -q "steps .* um west from u_lane2" $(TOP_WORK)/check_place_bad.log || \
+	    { echo "check_top_floorplan failed, but not on the step back west"; exit 1; }
+	@echo "check_top_floorplan failed on the chain that runs back west, as it must"
+
+# CLOCK INSERTION
+# Arrival and skew at the register clock pins of each routed level, at both
+# corners on the level's extracted parasitics.
+INSERTION_WORK := $(OWN_CHECK_WORK)/clock_insertion
+LANE_INSERTION = INSERTION_LEVEL=lane INSERTION_DB=$(LANE_RESULTS)/6_final.odb INSERTION_SPEF=$(LANE_RESULTS)/6_final.spef \
+    INSERTION_SDC=constraints/vattern_lane_func.sdc
+TOP_INSERTION = INSERTION_LEVEL=top INSERTION_DB=$(TOP_RESULTS)/6_final.odb INSERTION_SPEF=$(TOP_RESULTS)/6_final.spef \
+    INSERTION_SDC=constraints/vattern_top_func.sdc INSERTION_LANE_VIEWS=$(TOP_BACKEND_VIEWS)
+.PHONY: lane-clock-insertion top-clock-insertion clock-insertion-bad
+lane-clock-insertion:
+	mkdir -p $(INSERTION_WORK)
+	$(LANE_INSERTION) INSERTION_CSV=$(INSERTION_WORK)/lane.csv openroad -exit -no_init -threads 2 \
+	    -log $(INSERTION_WORK)/lane.log scripts/clock_insertion.tcl
+
+top-clock-insertion:
+	mkdir -p $(INSERTION_WORK)
+	$(TOP_INSERTION) INSERTION_CSV=$(INSERTION_WORK)/top.csv openroad -exit -no_init -threads 2 \
+	    -log $(INSERTION_WORK)/top.log scripts/clock_insertion.tcl
+
+# The script must fail without a SPEF, and when the lane's clk port is cut
+# from its net in its copy of the database.
+clock-insertion-bad:
+	mkdir -p $(INSERTION_WORK)
+	@if $(LANE_INSERTION) INSERTION_SPEF= INSERTION_CSV=$(INSERTION_WORK)/bad.csv openroad -exit -no_init -threads 2 \
+	    -log $(INSERTION_WORK)/bad_spef.log scripts/clock_insertion.tcl > /dev/null; then \
+	    echo "clock_insertion passed without a SPEF"; exit 1; \
+	fi
+	@if $(LANE_INSERTION) INSERTION_BREAK=1 INSERTION_CSV=$(INSERTION_WORK)/bad.csv openroad -exit -no_init -threads 2 \
+	    -log $(INSERTION_WORK)/bad_clock.log scripts/clock_insertion.tcl > /dev/null; then \
+	    echo "clock_insertion passed a clock that reaches no register"; exit 1; \
+	fi
+	@grep -q "no registers of clk" $(INSERTION_WORK)/bad_clock.log || \
+	    { echo "clock_insertion failed, but not on the missing registers"; exit 1; }
+	@echo "clock_insertion failed without a SPEF and without a clock, as it must"
+
 # FLAT TIMING
 # Both levels timed as one netlist, each lane copy with its own SPEF path.
 # FLAT_TOP_PLACED times a placed top with estimated parasitics instead.
 FLAT_WORK := build/flat
 FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_TOP_SPEF ?= $(TOP_RC_SPEF)
 FLAT_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
 FLAT_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
-FLAT_LANE_SPEF ?= $(LANE_RESULTS)/6_final.spef
+FLAT_LANE_SPEF ?= $(LANE_RC_SPEF)
 FLAT_LANE_ODB ?= $(LANE_RESULTS)/6_final.odb
 FLAT_TOP_PLACED ?=
 FLAT_OPTIONS ?= --fail-on-violation
@@ -288,6 +374,20 @@ flat-timing-bad:
 	    { echo "flat_timing failed on the renamed net, but not on annotation"; exit 1; }
 	@echo "flat_timing failed on the renamed lane SPEF net, as it must"
 
+# The run must fail on an unconstrained endpoint: a copy of the constraints
+# without the reset pins' bound leaves the SRAM enable's synchronizer open.
+.PHONY: flat-timing-unconstrained-bad
+flat-timing-unconstrained-bad:
+	mkdir -p $(FLAT_WORK)/bad_sdc
+	cp constraints/vattern_top_func.sdc constraints/vattern_top_shift.sdc $(FLAT_WORK)/bad_sdc/
+	sed -i '/^set_max_delay .*get_ports {rst_n presetn}/d' $(FLAT_WORK)/bad_sdc/vattern_top_func.sdc
+	@if FLAT_SDC_DIR=$(FLAT_WORK)/bad_sdc $(FLAT_INPUTS) $(FLAT_SCRIPT) $(FLAT_WORK)/bad_sdc/run > $(FLAT_WORK)/bad_sdc/run.log 2>&1; then \
+	    echo "flat_timing passed constraints without the reset bound"; exit 1; \
+	fi
+	@grep -q 'unconstrained endpoints' $(FLAT_WORK)/bad_sdc/run.log || \
+	    { echo "flat_timing failed without the reset bound, but not on unconstrained endpoints"; exit 1; }
+	@echo "flat_timing failed on the unconstrained endpoints, as it must"
+
 # SIGN-OFF
 # Rebuilds both levels to GDS from the committed files, runs the sign-off
 # command on each level and the project's own checks on the final layouts.
@@ -304,6 +404,7 @@ final-checks: top-final
 	$(MAKE) -j1 lane-scan-sim top-scan-sim reset-xcheck latency-report
 	$(MAKE) -j1 tm2-spacing-lane tm2-spacing-top
 	$(MAKE) -j1 lane-utilization top-utilization UTIL_STAGE=6_final
+	$(MAKE) -j1 lane-rc-spef top-rc-spef
 	$(MAKE) -j1 flat-timing
 	$(MAKE) -j1 top-only-gds
 
@@ -326,6 +427,8 @@ ci-function:
 	$(MAKE) -j1 lane-function
 	$(MAKE) -j1 reset-xcheck
 	$(MAKE) -j1 reset-xcheck-bad
+	$(MAKE) -j1 readout-equivalence
+	$(MAKE) -j1 readout-equivalence-bad
 
 ci-flow:
 	$(MAKE) -j1 ci-lane

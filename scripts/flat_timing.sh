@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 usage() {
     echo "usage: $0 [--fail-on-violation] [--top-placed ODB] OUT_DIR" >&2
-    echo "  env: TOP_NETLIST TOP_SPEF LANE_NETLIST LANE_SPEF, optional LANE_ODB TOP_ODB" >&2
+    echo "  env: TOP_NETLIST TOP_SPEF LANE_NETLIST LANE_SPEF, optional LANE_ODB TOP_ODB FLAT_SDC_DIR" >&2
     exit 2
 }
 
@@ -95,6 +95,22 @@ else
     fi
 fi
 
+# CORNER PARASITICS
+# Each corner reads copies whose C_UNIT carries the capacitance scale that
+# sign-off applies there (flow/common/corner_rc.tcl).
+scales=$(sed -n 's/^set ::corner_rc_scale {\(.*\)}$/\1/p' flow/common/corner_rc.tcl)
+scale_copy() {
+    local spef=$1 scale=$2 copy=$3
+    awk -v scale="$scale" '!done && /^\*C_UNIT / { $2 = $2 * scale; done = 1 } { print } END { exit !done }' "$spef" > "$copy" \
+        || { echo "FLAT FAIL: no C_UNIT line in $spef"; exit 1; }
+}
+for corner in slow fast; do
+    scale=$(echo "$scales" | awk -v corner=$corner '{ for (i = 1; i < NF; i += 2) if ($i == corner) print $(i + 1) }')
+    [[ -n $scale ]] || { echo "FLAT FAIL: no capacitance scale for $corner in flow/common/corner_rc.tcl"; exit 1; }
+    scale_copy "$top_spef" "$scale" "$out/vattern_top_$corner.spef"
+    scale_copy "$LANE_SPEF" "$scale" "$out/vattern_lane_$corner.spef"
+done
+
 # SESSIONS
 # One corner and one mode a session, four at a time, one thread each.
 declare -A pids
@@ -103,10 +119,10 @@ for corner in slow fast; do
         session=$out/${corner}_$mode
         rm -rf "$session"
         mkdir -p "$session"
-        FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_OUT=$session FLAT_SDC=constraints/vattern_top_$mode.sdc \
+        FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_OUT=$session FLAT_SDC=${FLAT_SDC_DIR:-constraints}/vattern_top_$mode.sdc \
         FLAT_RUN=$(basename "$out") FLAT_SEGMENTS=1 FLAT_FAIL_ON_VIOLATION=$fail_on_violation \
-        TOP_NETLIST=$top_netlist TOP_SPEF=$top_spef TOP_PARASITICS=$top_parasitics FLAT_TOP_TREE=$top_tree \
-        LANE_NETLIST=$lane_netlist LANE_SPEF=$LANE_SPEF \
+        TOP_NETLIST=$top_netlist TOP_SPEF=$out/vattern_top_$corner.spef TOP_PARASITICS=$top_parasitics FLAT_TOP_TREE=$top_tree \
+        LANE_NETLIST=$lane_netlist LANE_SPEF=$out/vattern_lane_$corner.spef \
             timeout "$timeout_seconds" sta -no_splash -exit -threads 1 scripts/flat_timing.tcl > "$session/session.log" 2>&1 &
         pids[${corner}_$mode]=$!
     done
@@ -136,6 +152,10 @@ summary=$out/summary.txt
         printf '%-12s %10s %10s %10s %10s %10s %10s %8s\n' "$session" "$(value setup_wns_ns)" "$(value setup_tns_ns)" \
             "$(value hold_wns_ns)" "$(value hold_tns_ns)" "$(value boundary_setup_wns_ns)" "$(value boundary_hold_wns_ns)" \
             "$(value unconstrained_endpoints)"
+        if [[ $(value unconstrained_endpoints) != 0 ]]; then
+            echo "$session: $(value unconstrained_endpoints) unconstrained endpoints ($out/$session/unconstrained.rpt)"
+            status=1
+        fi
     done
     [[ $top_parasitics == estimated ]] && echo "ESTIMATE: top parasitics estimated from placement, ideal clocks"
 } > "$summary"

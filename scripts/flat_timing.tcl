@@ -236,11 +236,43 @@ foreach lane $lanes {
 set crossing_setup [path_table max 1 $boundary]
 set crossing_hold [path_table min 1 $boundary]
 
+# check_setup also lists an endpoint whose only paths start at a port
+# without a clock, although a path delay bounds them (the reset pin into the
+# SRAM enable's synchronizer). Such an endpoint counts as constrained when the
+# timer finds a bounded path to it.
 set unconstrained_text [capture {check_setup -unconstrained_endpoints -verbose}]
-set unconstrained 0
-regexp {(\d+) unconstrained endpoint} $unconstrained_text -> unconstrained
+set listed 0
+if {[string trim $unconstrained_text] ne "" && ![regexp {(\d+) unconstrained endpoint} $unconstrained_text -> listed]} {
+    fail "check_setup printed no count: $unconstrained_text"
+}
+set unconstrained_pins {}
+set bounded_pins {}
+foreach row [split $unconstrained_text \n] {
+    set name [string trim $row]
+    if {$name eq "" || [string match Warning* $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+        fail "check_setup listed $name, which is no pin or port"
+    }
+    if {[llength [find_timing_paths -to $pin -path_delay max]] > 0} {
+        lappend bounded_pins $name
+    } else {
+        lappend unconstrained_pins $name
+    }
+}
+if {[llength $unconstrained_pins] + [llength $bounded_pins] != $listed} {
+    fail "check_setup counted $listed unconstrained endpoints and listed [expr {[llength $unconstrained_pins] + [llength $bounded_pins]}]"
+}
+set unconstrained [llength $unconstrained_pins]
 set unconstrained_file [open $out_dir/unconstrained.rpt w]
 puts $unconstrained_file $unconstrained_text
+puts $unconstrained_file "Bounded by a path delay only: $bounded_pins"
+puts $unconstrained_file "Unconstrained: $unconstrained_pins"
 close $unconstrained_file
 
 line "Flat timing of vattern_top, corner $corner, mode $mode"

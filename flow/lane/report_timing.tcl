@@ -12,7 +12,7 @@ read_db $::env(LANE_DB)
 
 set ::clock_tree_built 1
 source $::env(LANE_SDC)
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] .. common extract_corners.tcl]
 
 # The stage decides the parasitics: placement up to the tree, the global
 # route's guides after it, and extraction once the nets are routed.
@@ -22,7 +22,6 @@ if {[string match {[34]_*} $stage]} {
 } elseif {$stage eq "5_1_grt"} {
     estimate_parasitics -global_routing
 } else {
-    source [file join [file dirname [info script]] .. common extract_corners.tcl]
     extract_every_corner $platform/rcx_patterns.rules [file rootname $::env(LANE_DB)]_extracted.spef
 }
 

@@ -12,6 +12,14 @@ LANE_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
 # Repeatable runs need a fixed thread count.
 export NUM_CORES = 4
 
+# PARASITICS
+# Each corner is estimated on the RC that sign-off extracts there.
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/corner_rc.tcl
+# Repair keeps 20% under Liberty's slew and load limits, which routed wires
+# and sign-off's 12% more capacitance at the slow corner otherwise exceed.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # SOURCES
 # The lane is a hardened block here. Its RTL is read only for its ports and
 # then made a black box, which needs the lane SRAM's Liberty to elaborate.
@@ -65,10 +73,11 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 # Timing-driven placement stopped on the scan_en net (RSZ-2008, wire step
-# options empty while rebuffering 2,200 loads across the die), so the top is
-# placed for wire length and repaired before legalization instead.
-export GPL_TIMING_DRIVEN = 0
+# options empty while rebuffering 2,200 loads across the die). The net is
+# kept from the resizer before global placement and gets its own tree after it.
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/lift_cells.tcl
 # Setup repair before legalization keeps a margin for the tree and routing.

@@ -23,7 +23,7 @@ read_db $::env(ECO_IN)
 
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] .. common extract_corners.tcl]
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) TopMetal1
 source [file join [file dirname [info script]] .. common fastroute.tcl]
@@ -51,15 +51,9 @@ proc report_slack {label} {
     }
 }
 
-# Sign-off applies the derates without clock reconvergence pessimism
-# removal (its reports show none), so the ECO times the same way.
-set ::sta_crpr_enabled 0
-
 # Parasitics of the routed input, extracted in a session of their own
 # (extract_spef.tcl), for each corner.
-foreach corner [sta::scenes] {
-    read_spef -corner $corner $::env(ECO_SPEF)
-}
+read_every_corner $::env(ECO_SPEF)
 report_slack "routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -146,16 +140,11 @@ report_slack "sized"
 # Useful skew where sizing was not enough (clock_balance.tcl).
 clock_balance::skew_endpoints 0.11 $::env(SETUP_MARGIN) 0.1
 report_slack "skewed"
-# Hold is repaired with clock reconvergence pessimism removed. Timed
-# without it at a 0.08 ns margin, 1,805 endpoints asked for 1,551 delay
-# cells, which displaced 5,055 cells, and the detailed route had 1,430 faults
-# left after ten iterations (run top-route-4). A repair with it at that
-# margin passed every hold item of sign-off (run top-route-4, round 1).
-# ECO_HOLD_CRPR=0 times the hold repair as sign-off does, which keeps the
-# repair from padding paths that miss setup without the removal.
-set ::sta_crpr_enabled [expr {[info exists ::env(ECO_HOLD_CRPR)] ? $::env(ECO_HOLD_CRPR) : 1}]
+# Clock reconvergence pessimism is removed throughout, as sign-off's reports
+# show it. Timed without it at a 0.08 ns margin (run top-route-4), 1,805
+# endpoints asked for 1,551 delay cells, and the detailed route had 1,430
+# faults left after ten iterations.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -match_cell_footprint -verbose
-set ::sta_crpr_enabled 0
 move_to_band
 detailed_placement
 check_placement
@@ -246,7 +235,6 @@ check_placement
 # The database is written before the closing extraction, which would drop
 # the router's patches.
 write_db $::env(ECO_OUT)
-source [file join [file dirname [info script]] .. common extract_corners.tcl]
 extract_every_corner $platform/rcx_patterns.rules [file rootname $::env(ECO_OUT)]_out.spef
 report_slack "eco"
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -14,8 +14,9 @@ set corner_libs {
     typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
 }
 lassign [dict get $corner_libs $corner] cells sram_corner
-read_liberty $platform/lib/$cells.lib
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$sram_corner.lib
+define_corners $corner
+read_liberty -corner $corner $platform/lib/$cells.lib
+read_liberty -corner $corner $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$sram_corner.lib
 read_db $::env(LANE_ODB)
 
 # TIMING CONTEXT
@@ -33,10 +34,11 @@ if {$tree_built} {
     set_clock_latency 0 [get_clocks clk]
 }
 
+# The corner's RC as sign-off reads it (corner_rc.tcl)
+source [file join [file dirname [info script]] .. common extract_corners.tcl]
 if {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne ""} {
-    read_spef $::env(LANE_SPEF)
+    read_spef [corner_spef $::env(LANE_SPEF) $corner]
 } else {
-    source $platform/setRC.tcl
     estimate_parasitics -placement
 }
 

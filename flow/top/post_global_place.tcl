@@ -113,3 +113,4 @@ proc move_readout_datapath {} {
 
 move_readout_datapath
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] scan_enable_tree.tcl]

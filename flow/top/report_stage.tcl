@@ -15,7 +15,7 @@ read_db $::env(TOP_DB)
 
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] .. common extract_corners.tcl]
 
 # Placement parasitics up to the tree, the guides after global route, and
 # extraction once the nets are routed.
@@ -25,7 +25,6 @@ if {[string match {[34]_*} $stage]} {
 } elseif {$stage eq "5_1_grt"} {
     estimate_parasitics -global_routing
 } else {
-    source [file join [file dirname [info script]] .. common extract_corners.tcl]
     extract_every_corner $platform/rcx_patterns.rules [file rootname $::env(TOP_DB)]_extracted.spef
 }
 

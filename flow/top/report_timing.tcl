@@ -2,12 +2,13 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 # SLOW CORNER ONLY
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram_views/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $::env(TOP_LANE_VIEWS)/vattern_lane_slow.lib
+define_corners slow
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $sram_views/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner slow $::env(TOP_LANE_VIEWS)/vattern_lane_slow.lib
 read_db $::env(TOP_DB)
 read_sdc $::env(TOP_SDC)
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] .. common extract_corners.tcl]
 estimate_parasitics -placement
 
 # SUMMARY

@@ -18,7 +18,8 @@ TOP_FLOORPLAN_INPUTS := $(TOP_STAMPS)/size flow/top/macro_place.tcl flow/top/pin
     flow/top/rows.tcl flow/top/pdn.tcl flow/common/scan_replace.tcl \
     flow/common/make_tracks.tcl flow/common/fastroute.tcl
 TOP_PLACE_INPUTS := $(TOP_STAMPS)/floorplan flow/top/scan_stitch.tcl flow/top/lift_cells.tcl \
-    flow/top/post_global_place.tcl
+    flow/top/pre_global_place.tcl flow/top/post_global_place.tcl flow/top/scan_enable_tree.tcl \
+    flow/common/corner_rc.tcl
 
 .PHONY: top top-lane-views top-synth top-size top-floorplan top-place
 top: top-place
@@ -89,14 +90,15 @@ TOP_GLOBAL_ROUTE_INPUTS := $(TOP_STAMPS)/cts flow/top/pre_global_route.tcl flow/
 
 LANE_STAGE_4_cts := lane-cts
 LANE_STAGE_5_1_grt := lane-global-route
-LANE_STAGE_6_final := lane-final
 
 .PHONY: top-backend-views top-cts top-global-route
-# The routed lane's views are timed on its extracted parasitics.
-LANE_BACKEND_SPEF := $(if $(filter 6_final,$(LANE_BACKEND_SOURCE)),$(LANE_RESULTS)/6_final.spef)
+# The routed lane's views are timed on its parasitics as sign-off extracts
+# them, scaled for each view's corner.
+LANE_BACKEND_SPEF := $(if $(filter 6_final,$(LANE_BACKEND_SOURCE)),$(LANE_RC_SPEF))
+LANE_STAGE_6_final := lane-rc-spef
 
 top-backend-views: $(LANE_STAGE_$(LANE_BACKEND_SOURCE))
-	$(call run_stage,$(TOP_STAMPS)/backend_views,$(LANE_RESULTS)/$(LANE_BACKEND_SOURCE).odb $(LANE_BACKEND_SPEF) flow/top/lane_views.tcl,,$(TOP_BACKEND_VIEWS)/vattern_lane_typ.lib,\
+	$(call run_stage,$(TOP_STAMPS)/backend_views,$(LANE_RESULTS)/$(LANE_BACKEND_SOURCE).odb $(LANE_BACKEND_SPEF) flow/top/lane_views.tcl $(CORNER_RC_SCRIPTS),,$(TOP_BACKEND_VIEWS)/vattern_lane_typ.lib,\
 	    mkdir -p $(TOP_BACKEND_VIEWS) && for corner in slow fast typ; do \
 	        VIEW_CORNER=$$corner VIEW_DIR=$(TOP_BACKEND_VIEWS) LANE_ODB=$(LANE_RESULTS)/$(LANE_BACKEND_SOURCE).odb \
 	        LANE_SPEF=$(LANE_BACKEND_SPEF) openroad -exit -no_init -log $(TOP_BACKEND_VIEWS)/$$corner.log flow/top/lane_views.tcl || exit 1; done)
@@ -111,8 +113,7 @@ top-global-route: top-cts
 
 TOP_ROUTE_INPUTS := $(TOP_STAMPS)/global_route
 TOP_ECO_INPUTS := $(TOP_STAMPS)/route flow/top/eco.tcl flow/top/move_to_band.tcl \
-    flow/top/grt_adjust.tcl flow/common/extract_corners.tcl flow/common/fastroute.tcl \
-    flow/top/clock_balance.tcl flow/top/extract_spef.tcl
+    flow/top/grt_adjust.tcl flow/common/fastroute.tcl flow/top/clock_balance.tcl $(CORNER_RC_SCRIPTS)
 TOP_FINAL_INPUTS := $(TOP_STAMPS)/eco $(LANE_STAMPS)/final
 
 .PHONY: top-route top-eco top-final
@@ -122,21 +123,28 @@ top-route: top-global-route
 	    cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb)
 
 # The ECO reads the routed database as the route stage left it and writes
-# the one that the final stage reads. It times with the nominal extraction
-# and without clock reconvergence pessimism removal, as sign-off does; sign-off
-# also scales capacitance by 1.12 at the slow corner and 0.88 at the fast one,
-# so setup is repaired to 0.25 ns and hold to 0.08 ns.
+# the one that the final stage reads. It times each corner on the RC that
+# sign-off uses there, with clock reconvergence pessimism removed as
+# sign-off removes it.
 TOP_ECO_MARGINS := SETUP_MARGIN=0.25 HOLD_MARGIN=0.08
 top-eco: top-route
 	$(call run_stage,$(TOP_STAMPS)/eco,$(TOP_ECO_INPUTS),$(TOP_THREADS) $(TOP_ECO_MARGINS),$(TOP_RESULTS)/5_4_eco.odb,\
 	    EXTRACT_DB=$(TOP_RESULTS)/5_route_pre_eco.odb EXTRACT_SPEF=$(TOP_RESULTS)/5_route_pre_eco.spef \
-	    openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_WORK)/eco_extract.log flow/top/extract_spef.tcl && \
+	    openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_WORK)/eco_extract.log flow/common/extract_spef.tcl && \
 	    ECO_IN=$(TOP_RESULTS)/5_route_pre_eco.odb ECO_SPEF=$(TOP_RESULTS)/5_route_pre_eco.spef \
 	    ECO_OUT=$(TOP_RESULTS)/5_4_eco.odb \
 	    TOP_SDC=flow/top/vattern_top.sdc TOP_FUNC_SDC=constraints/vattern_top_func.sdc \
 	    TOP_LANE_VIEWS=$(TOP_BACKEND_VIEWS) FILL_CELLS="$(TOP_FILL_CELLS)" $(TOP_ECO_MARGINS) \
 	    openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_WORK)/eco.log flow/top/eco.tcl && \
 	    cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb)
+
+# The top's parasitics as sign-off extracts them, for flat timing.
+TOP_RC_SPEF := $(TOP_RESULTS)/6_final_rc.spef
+.PHONY: top-rc-spef
+top-rc-spef: top-final
+	$(call run_stage,$(TOP_STAMPS)/rc_spef,$(TOP_STAMPS)/final $(CORNER_RC_SCRIPTS),,$(TOP_RC_SPEF),\
+	    EXTRACT_DB=$(TOP_RESULTS)/6_final.odb EXTRACT_SPEF=$(TOP_RC_SPEF) \
+	    openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_WORK)/rc_spef.log flow/common/extract_spef.tcl)
 
 # The top's GDS holds the routed lane's, so it is the assembled block.
 top-final: top-eco lane-final

@@ -11,6 +11,8 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_db $::env(EXTRACT_DB)
 source $platform/setRC.tcl
+source [file join [file dirname [info script]] .. common extract_corners.tcl]
+restore_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(EXTRACT_SPEF)
