@@ -299,17 +299,17 @@ top-check-floorplan-bad: top-place
 # Arrival and skew at the register clock pins of each routed level, at both
 # corners on the level's extracted parasitics.
 INSERTION_WORK := $(OWN_CHECK_WORK)/clock_insertion
-LANE_INSERTION = INSERTION_LEVEL=lane INSERTION_DB=$(LANE_RESULTS)/6_final.odb INSERTION_SPEF=$(LANE_RESULTS)/6_final.spef \
+LANE_INSERTION = INSERTION_LEVEL=lane INSERTION_DB=$(LANE_RESULTS)/6_final.odb INSERTION_SPEF=$(LANE_RC_SPEF) \
     INSERTION_SDC=constraints/vattern_lane_func.sdc
-TOP_INSERTION = INSERTION_LEVEL=top INSERTION_DB=$(TOP_RESULTS)/6_final.odb INSERTION_SPEF=$(TOP_RESULTS)/6_final.spef \
+TOP_INSERTION = INSERTION_LEVEL=top INSERTION_DB=$(TOP_RESULTS)/6_final.odb INSERTION_SPEF=$(TOP_RC_SPEF) \
     INSERTION_SDC=constraints/vattern_top_func.sdc INSERTION_LANE_VIEWS=$(TOP_BACKEND_VIEWS)
 .PHONY: lane-clock-insertion top-clock-insertion clock-insertion-bad
-lane-clock-insertion:
+lane-clock-insertion: lane-rc-spef
 	mkdir -p $(INSERTION_WORK)
 	$(LANE_INSERTION) INSERTION_CSV=$(INSERTION_WORK)/lane.csv openroad -exit -no_init -threads 2 \
 	    -log $(INSERTION_WORK)/lane.log scripts/clock_insertion.tcl
 
-top-clock-insertion:
+top-clock-insertion: top-rc-spef
 	mkdir -p $(INSERTION_WORK)
 	$(TOP_INSERTION) INSERTION_CSV=$(INSERTION_WORK)/top.csv openroad -exit -no_init -threads 2 \
 	    -log $(INSERTION_WORK)/top.log scripts/clock_insertion.tcl
@@ -405,6 +405,7 @@ final-checks: top-final
 	$(MAKE) -j1 tm2-spacing-lane tm2-spacing-top
 	$(MAKE) -j1 lane-utilization top-utilization UTIL_STAGE=6_final
 	$(MAKE) -j1 lane-rc-spef top-rc-spef
+	$(MAKE) -j1 lane-clock-insertion top-clock-insertion clock-insertion-bad
 	$(MAKE) -j1 flat-timing
 	$(MAKE) -j1 top-only-gds
 
@@ -433,7 +434,7 @@ ci-function:
 ci-flow:
 	$(MAKE) -j1 ci-lane
 	$(MAKE) -j1 lane-check-floorplan-bad lane-check-sram-pins check-sram-pins-bad
-	$(MAKE) -j1 top-check-floorplan top-check-sram-pins top-early
+	$(MAKE) -j1 top-check-floorplan top-check-floorplan-bad top-check-sram-pins top-early
 	$(MAKE) -j1 lane-scan-sim scan-sim-bad top-scan-sim
 	$(MAKE) -j1 lane-utilization top-utilization utilization-bad tm2-spacing-grid tm2-spacing-bad
 

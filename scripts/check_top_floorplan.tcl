@@ -271,6 +271,46 @@ proc scan_sinks {net chain} {
     return $found
 }
 
+proc box_center {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# BAD CASE
+# With CHECK_SWAP_SEGMENTS set, the west strip segment of chain 0 is moved
+# behind u_lane2 in this session's copy of the database. The chain then runs
+# from u_lane2 back to the west strip and on to u_lane3, which only the
+# westward limit below can catch.
+if {$stage eq "place" && [info exists ::env(CHECK_SWAP_SEGMENTS)] && [llength $lanes] == 4} {
+    lassign [lindex [scan_sinks [[$block findBTerm "scan_in\[0\]"] getNet] 0] 0] kind head
+    if {$kind ne "flop"} {
+        fail "chain 0 starts on no top flop, so its west segment cannot be moved"
+    } else {
+        set head_pin [$head findITerm SCD]
+        set head_net [$head_pin getNet]
+        set lane0_input [[lindex $lanes 0] findITerm "scan_in\[0\]"]
+        set tail_net [$lane0_input getNet]
+        set lane3_input [[lindex $lanes 3] findITerm "scan_in\[0\]"]
+        set lane2_net [$lane3_input getNet]
+        $lane0_input disconnect
+        $lane0_input connect $head_net
+        $head_pin disconnect
+        $head_pin connect $lane2_net
+        $lane3_input disconnect
+        $lane3_input connect $tail_net
+        puts "Chain 0: west strip segment moved behind u_lane2"
+    }
+}
+
+# A flop in the north band above a lane is linked on the nearer side of that
+# lane, so a chain may step back west by up to half a lane. Half the lane
+# pitch allows that, and a chain that returns to an earlier strip or gap
+# steps back much further.
+if {[llength $lanes] > 1} {
+    set west_limit [expr {([[[lindex $lanes 1] getBBox] xMin] - [[[lindex $lanes 0] getBBox] xMin]) / 2}]
+} else {
+    set west_limit 0
+}
+
 if {$stage eq "place"} {
     set clk_flops {}
     foreach cell [all_registers -clock clk -edge_triggered -cells] {
@@ -286,6 +326,10 @@ if {$stage eq "place"} {
         set flops {}
         set lanes_passed {}
         set reached 0
+        lassign [box_center [[$block findBTerm "scan_in\[$chain\]"] getBBox]] from_x from_y
+        set from "scan_in\[$chain\]"
+        set wire 0
+        set longest_west 0
         while {$net ne "NULL" && !$reached} {
             set sinks [scan_sinks $net $chain]
             if {[llength $sinks] != 1} {
@@ -296,16 +340,34 @@ if {$stage eq "place"} {
             switch $kind {
                 port {
                     set reached 1
+                    set to_box [$object getBBox]
+                    set next_box $to_box
                 }
                 flop {
                     lappend flops [$object getName]
                     set net [[$object findITerm Q] getNet]
+                    set to_box [$object getBBox]
+                    set next_box $to_box
                 }
                 lane {
                     lappend lanes_passed [$object getName]
-                    set net [[$object findITerm "scan_out\[$chain\]"] getNet]
+                    set output [$object findITerm "scan_out\[$chain\]"]
+                    set net [$output getNet]
+                    set to_box [[$object findITerm "scan_in\[$chain\]"] getBBox]
+                    set next_box [$output getBBox]
                 }
             }
+            set to [$object getName]
+            lassign [box_center $to_box] to_x to_y
+            set wire [expr {$wire + abs($to_x - $from_x) + abs($to_y - $from_y)}]
+            set step_west [expr {$from_x - $to_x}]
+            set longest_west [expr {max($longest_west, $step_west)}]
+            if {$step_west > $west_limit} {
+                fail [format "chain %d steps %.1f um west from %s to %s, over the limit of %.1f um" \
+                    $chain [microns $step_west] $from $to [microns $west_limit]]
+            }
+            set from $to
+            lassign [box_center $next_box] from_x from_y
         }
         if {!$reached} {
             fail "chain $chain does not reach scan_out\[$chain\]"
@@ -327,7 +389,8 @@ if {$stage eq "place"} {
             fail "chain $chain passes the lanes {$lanes_passed}"
         }
         lappend on_chain {*}$flops
-        puts "Chain $chain: [llength $flops] top flops, lanes {$lanes_passed}"
+        puts [format "Chain %d: %d top flops, lanes {%s}, %.0f um of wire, longest step west %.1f um" \
+            $chain [llength $flops] $lanes_passed [microns $wire] [microns $longest_west]]
     }
     foreach inst [$block getInsts] {
         if {[$inst findITerm SCD] ne "NULL" && [$inst getName] ni $on_chain} {

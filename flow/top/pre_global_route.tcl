@@ -29,6 +29,19 @@ foreach layer_name $south_layers {
     }
 }
 
+# SCAN ENABLE TREE
+# The tree's nets were held from the resizer through placement and the clock
+# tree (scan_enable_tree.tcl). Antenna repair cannot put a diode on a held
+# net, so they are released here.
+set released 0
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && [string match scan_enable_* [$net getName]]} {
+        $net setDoNotTouch 0
+        incr released
+    }
+}
+utl::info FLW 933 "Released $released scan-enable tree nets for antenna repair."
+
 # LANE PIN DIODES
 # The lane abstract carries no antenna figures, so a net that the top routes
 # onto a lane input, and every gate that a lane output drives, gets a diode

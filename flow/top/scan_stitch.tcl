@@ -21,6 +21,38 @@ proc by_x {flops} {
     return [lsort -integer -command {apply {{a b} {expr {[lindex [center $a] 0] - [lindex [center $b] 0]}}}} $flops]
 }
 
+# The stitch runs before lift_cells.tcl, which moves every cell that global
+# placement left over a lane or a channel into the north band at the same x.
+# Such a flop is ordered at the band's height, where it will be placed.
+proc placed_center {flop} {
+    lassign [center $flop] x y
+    lassign $::scan_lane_row west south east north
+    if {$x >= $west && $x < $east && $y >= $south && $y < $north} {
+        set y $north
+    }
+    return [list $x $y]
+}
+
+# Columns 30 um wide are crossed north and south in turn, so the chain moves
+# east column by column on short wires.
+proc west_to_east {flops} {
+    set width [ord::microns_to_dbu 30.0]
+    set columns [dict create]
+    foreach flop $flops {
+        lassign [placed_center $flop] x y
+        dict lappend columns [expr {$x / $width}] [list $flop $y]
+    }
+    set order {}
+    set direction -increasing
+    foreach column [lsort -integer [dict keys $columns]] {
+        foreach item [lsort -integer -index 1 $direction [dict get $columns $column]] {
+            lappend order [lindex $item 0]
+        }
+        set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
+    }
+    return $order
+}
+
 # The flop nearest the scan output ends the chain, so that the output path in
 # the functional mode stays within the east budget.
 proc end_near {flops port} {
@@ -130,6 +162,8 @@ foreach inst [$block getInsts] {
 set lanes [by_x $lanes]
 set first_lane [lindex $lanes 0]
 set last_lane [lindex $lanes end]
+set ::scan_lane_row [list [[$first_lane getBBox] xMin] [[$first_lane getBBox] yMin] \
+    [[$last_lane getBBox] xMax] [[$first_lane getBBox] yMax]]
 
 set heights {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -142,31 +176,47 @@ foreach pair [lsort -integer -index 1 $heights] {
 }
 
 # CLK FLOPS BY GAP
-# Gap g lies between lane g-1 and lane g, and a flop above a lane belongs to
-# the gap on the nearer side of the lane's centre.
-for {set gap 0} {$gap <= [llength $lanes]} {incr gap} {
+# Gap g lies west of lane g, and the last gap is the east region. A flop above
+# a lane belongs to the gap on the nearer side of the lane's centre, so its
+# chain steps back west by at most half a lane.
+set gap_count [expr {[llength $lanes] + 1}]
+for {set gap 0} {$gap < $gap_count} {incr gap} {
     set gap_flops($gap) {}
 }
 foreach flop [scan_flops clk] {
-    set x [lindex [center $flop] 0]
+    lassign [placed_center $flop] x y
     set gap 0
     foreach lane $lanes {
         if {[lindex [center $lane] 0] < $x} {
             incr gap
         }
     }
-    lappend gap_flops($gap) $flop
+    lappend gap_flops($gap) [list $flop $y]
 }
 
-# Each gap is cut into horizontal bands, one for each chain in the order of
-# the chains' heights, and each band is linked from west to east.
-for {set gap 0} {$gap <= [llength $lanes]} {incr gap} {
-    set sorted [lsort -integer -command {apply {{a b} {expr {[lindex [center $a] 1] - [lindex [center $b] 1]}}}} $gap_flops($gap)]
+# The west strip and the east region are cut into horizontal bands, one for
+# each chain in the order of the chains' heights. Between two lanes only the
+# north band holds cells, so the flops of an inner gap all go on the chain
+# with the highest lane pins. Dealt out by height, they would draw every lower
+# chain up to the band and back.
+set top_chain [lindex $chain_by_rank end]
+for {set gap 0} {$gap < $gap_count} {incr gap} {
+    set sorted {}
+    foreach pair [lsort -integer -index 1 $gap_flops($gap)] {
+        lappend sorted [lindex $pair 0]
+    }
+    if {$gap > 0 && $gap < $gap_count - 1} {
+        foreach chain $chain_by_rank {
+            set segment($gap,$chain) {}
+        }
+        set segment($gap,$top_chain) [west_to_east $sorted]
+        continue
+    }
     set count [llength $sorted]
     for {set rank 0} {$rank < $chain_count} {incr rank} {
         set first [expr {$rank * $count / $chain_count}]
         set last [expr {($rank + 1) * $count / $chain_count - 1}]
-        set segment($gap,[lindex $chain_by_rank $rank]) [by_x [lrange $sorted $first $last]]
+        set segment($gap,[lindex $chain_by_rank $rank]) [west_to_east [lrange $sorted $first $last]]
     }
 }
 
@@ -200,7 +250,7 @@ if {$net eq "NULL"} {
     set net [odb::dbNet_create $block "scan_in\[7\]"]
     $port connect $net
 }
-set flops [keep_synchronizer_inside [end_near [by_x [scan_flops pclk]] "scan_out\[7\]"]]
+set flops [keep_synchronizer_inside [end_near [west_to_east [scan_flops pclk]] "scan_out\[7\]"]]
 drive_port [link $net $flops] "scan_out\[7\]" scan_out_buffer7
 
 puts "Scan chains stitched: [llength [scan_flops clk]] clk flops on $chain_count chains, [llength $flops] pclk flops on chain 7"
