@@ -169,7 +169,9 @@ readout-equivalence:
 	sby -f -j 2 --prefix $(READOUT_EQUIV_WORK)/readout_equivalence $(READOUT_EQUIV)/readout_equivalence.sby induction bmc
 
 # The bounded run must find a difference at the ports once the other-epoch term
-# of the overwrite check is inverted in a copy of the readout.
+# of the overwrite check is inverted in a copy of the readout, and the
+# induction must fail on a copy whose entries miss the epoch step at the
+# 0x1ff to 0x200 wrap, which no bounded run from reset reaches.
 readout-equivalence-bad:
 	mkdir -p $(READOUT_EQUIV_WORK)
 	sed 's/address_match & ~epoch_match/address_match \& epoch_match/' rtl/vattern_readout.v \
@@ -183,7 +185,18 @@ readout-equivalence-bad:
 	if [ $$status -ne 2 ]; then echo "readout_equivalence returned $$status on the inverted term"; exit 1; fi
 	@grep -q 'Assert failed' $(READOUT_EQUIV_WORK)/fault_run.log || \
 	    { echo "readout_equivalence failed on the inverted term, but on no assertion"; exit 1; }
-	@echo "readout_equivalence failed on the inverted other-epoch term, as it must"
+	sed 's/(target_value\[9\] == next_write_index\[9\])/(target_value[9] == (write_index[9] ? next_write_index[9] : write_index[9]))/' \
+	    rtl/vattern_readout.v > $(READOUT_EQUIV_WORK)/vattern_readout_epoch.v
+	@if cmp -s rtl/vattern_readout.v $(READOUT_EQUIV_WORK)/vattern_readout_epoch.v; then \
+	    echo "readout_equivalence found no epoch step to break"; exit 1; \
+	fi
+	$(READOUT_EQUIV)/build_model.sh $(READOUT_EQUIV_WORK)/vattern_readout_epoch.v $(READOUT_EQUIV_WORK)/epoch_model
+	@status=0; sby -f -d $(READOUT_EQUIV_WORK)/epoch_run $(READOUT_EQUIV)/readout_equivalence.sby fault_induction \
+	    > $(READOUT_EQUIV_WORK)/epoch_run.log || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "readout_equivalence proved a readout that breaks the epoch at the 0x1ff wrap"; exit 1; fi
+	@grep -q 'Assert failed' $(READOUT_EQUIV_WORK)/epoch_run.log || \
+	    { echo "readout_equivalence failed on the epoch fault, but on no assertion"; exit 1; }
+	@echo "readout_equivalence failed on the inverted other-epoch term and on the epoch fault at the wrap, as it must"
 
 .PHONY: lane-scan-sim top-scan-sim scan-sim-bad
 lane-scan-sim: lane-place

@@ -9,6 +9,7 @@ module vattern_framer (
     output reg          eng_sof,
     output reg          eng_valid,
     output reg  [1:0]   eng_slot,           // word in eng_data, 3 before the first crossing
+    output reg  [3:0]   eng_slot_onehot,    // eng_slot decoded, for the readout
     output reg  [9:0]   write_index,        // crossing in eng_data
     output wire         crossing_end        // the word in eng_data is the last of its crossing
 );
@@ -49,12 +50,14 @@ module vattern_framer (
             eng_sof <= 1'b0;
             eng_valid <= 1'b0;
             eng_slot <= 2'd3;
+            eng_slot_onehot <= 4'b1000;
             write_index <= 10'h3ff;
         end else begin
             eng_data <= word;
             eng_sof <= energy_strobe;
             eng_valid <= energy_valid;
             eng_slot <= slot;
+            eng_slot_onehot <= 4'b0001 << slot;
             if (energy_strobe) begin
                 write_index <= write_index + 10'd1;
             end

@@ -9,12 +9,13 @@ module vattern_readout (
     input  wire [11:0] accept_bunch,
     input  wire [9:0]  crossings_since_start,
     input  wire [9:0]  l0_latency,
-    input  wire [1:0]  eng_slot,
+    input  wire [3:0]  eng_slot_onehot,
     input  wire        eng_valid,
     input  wire [9:0]  write_index,
+    input  wire        energy_strobe,
     input  wire        crossing_end,
     output wire [2:0]  read_request,
-    output wire [8:0]  read_address,
+    output reg  [8:0]  read_address,
     input  wire [2:0]  read_capture,
     input  wire [63:0] read_data0,
     input  wire [63:0] read_data1,
@@ -36,28 +37,29 @@ module vattern_readout (
     reg [9:0] finished_index;
     reg [9:0] valid_gap;
     reg [9:0] valid_length;
-    reg [9:0] gap_next;
-    reg [9:0] length_next;
+    reg [9:0] gap_at_end;           // valid_gap after a crossing end
+    reg [9:0] length_at_end;        // valid_length after a crossing end
 
-    wire       crossing_good = (eng_slot == 2'd2) & eng_valid;
+    wire       crossing_good = eng_slot_onehot[2] & eng_valid;
     wire [9:0] finished_next = crossing_end ? write_index : finished_index;
 
     always @(*) begin
-        gap_next = valid_gap;
-        length_next = valid_length;
-        if (crossing_end) begin
-            if (crossing_good) begin
-                gap_next = 10'd0;
-                if (valid_gap != 10'd0) begin
-                    length_next = 10'd1;
-                end else if (valid_length != 10'h3ff) begin
-                    length_next = valid_length + 10'd1;
-                end
-            end else if (valid_gap != 10'h3ff) begin
-                gap_next = valid_gap + 10'd1;
+        gap_at_end = valid_gap;
+        length_at_end = valid_length;
+        if (crossing_good) begin
+            gap_at_end = 10'd0;
+            if (valid_gap != 10'd0) begin
+                length_at_end = 10'd1;
+            end else if (valid_length != 10'h3ff) begin
+                length_at_end = valid_length + 10'd1;
             end
+        end else if (valid_gap != 10'h3ff) begin
+            gap_at_end = valid_gap + 10'd1;
         end
     end
+
+    wire [9:0] gap_next = crossing_end ? gap_at_end : valid_gap;
+    wire [9:0] length_next = crossing_end ? length_at_end : valid_length;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -73,20 +75,43 @@ module vattern_readout (
 
     // ACCEPT
     // A target at most 511 crossings behind the last finished one has been
-    // written, otherwise it is still in the pipeline.
+    // written, otherwise it is still in the pipeline. The crossing end comes
+    // late from lane 3, so the target is checked against the state with and
+    // without it, and the crossing end selects last.
+    function [1:0] target_check;    // {written, outside the valid stretch}
+        input [9:0] target_value;
+        input [9:0] finished;
+        input [9:0] gap;
+        input [9:0] length;
+        reg   [9:0] age;
+        reg   [10:0] stretch_end;
+        begin
+            age = finished - target_value;
+            stretch_end = {1'b0, gap} + {1'b0, length};
+            target_check[1] = ~age[9];
+            target_check[0] = ~((age >= gap) & ({1'b0, age} < stretch_end));
+        end
+    endfunction
+
     wire [9:0]  target = accept_index - l0_latency;
-    wire [9:0]  target_age = finished_next - target;
-    wire        target_finished = ~target_age[9];
-    wire [10:0] interval_end = {1'b0, gap_next} + {1'b0, length_next};
-    wire        target_in_interval = (target_age >= gap_next) & ({1'b0, target_age} < interval_end);
+    wire [1:0]  check_held = target_check(target, finished_index, valid_gap, valid_length);
+    wire [1:0]  check_at_end = target_check(target, write_index, gap_at_end, length_at_end);
+    wire [1:0]  check = crossing_end ? check_at_end : check_held;
+    wire        target_finished = check[1];
     wire        target_before_start = (l0_latency > crossings_since_start);
-    wire        invalid_at_push = target_before_start | (target_finished & ~target_in_interval);
+    wire        invalid_at_push = target_before_start | (target_finished & check[0]);
 
     wire        pop;
     wire        push = accept & (~entries_in_use[4] | pop);
     wire [23:0] event_base = event_reset ? 24'd0 : event_number;
 
     assign accept_dropped = accept & ~push;
+
+    // TARGET AGAINST NEXT WRITE INDEX
+    wire [9:0] next_write_index = write_index + 10'd1;
+    wire       target_address_next = energy_strobe ? (target[8:0] == next_write_index[8:0]) : (target[8:0] == write_index[8:0]);
+    wire       target_epoch_next = energy_strobe ? (target[9] == next_write_index[9]) : (target[9] == write_index[9]);
+    wire       target_same_next = target_address_next & target_epoch_next;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -97,8 +122,8 @@ module vattern_readout (
     end
 
     // DERANDOMIZER ENTRIES
-    reg  [3:0]   write_pointer;
-    reg  [3:0]   read_pointer;
+    reg  [15:0]  write_entry;       // one-hot write pointer
+    reg  [15:0]  read_entry;        // one-hot read pointer
     reg  [3:0]   send_pointer;
     reg  [2:0]   issued;
     wire         read_complete;
@@ -109,16 +134,16 @@ module vattern_readout (
     wire [15:0]  finished;
     wire [15:0]  invalid;
     wire [15:0]  overwritten;
+    wire [15:0]  same;              // target equals write_index
+    wire [15:0]  same_step;         // target equals write_index + 1
 
-    wire writing = (eng_slot != 2'd3);
-    wire slot_issued = (eng_slot == 2'd0) ? issued[0] :
-                       (eng_slot == 2'd1) ? issued[1] : issued[2];
+    wire [15:0] next_read_entry = {read_entry[14:0], read_entry[15]};
+    wire        writing = ~eng_slot_onehot[3];
+    wire        slot_issued = |(eng_slot_onehot[2:0] & issued);
 
     generate
         for (index = 0; index < 16; index = index + 1) begin : entry
-            localparam [3:0] NUMBER = index;
-
-            wire load = push & (write_pointer == NUMBER);
+            wire load = push & write_entry[index];
             wire gated_clk;
 
             clock_gate u_clock_gate (
@@ -144,10 +169,32 @@ module vattern_readout (
                 end
             end
 
+            // Match ahead
+            // The target register also loads while scan_en is high, since its
+            // clock gate is open then, and the match registers follow it.
+            // Without a load or a strobe neither side of the compare moves.
+            wire match_load = load | scan_en;
+            wire address_step = (target_value[8:0] == next_write_index[8:0]);
+            wire epoch_step = (target_value[9] == next_write_index[9]);
+
+            reg address_match;
+            reg epoch_match;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    address_match <= 1'b0;
+                    epoch_match <= 1'b0;
+                end else if (match_load) begin
+                    address_match <= target_address_next;
+                    epoch_match <= target_epoch_next;
+                end else if (energy_strobe) begin
+                    address_match <= address_step;
+                    epoch_match <= epoch_step;
+                end
+            end
+
             // Overwrite and finish monitors
-            wire address_match = (target_value[8:0] == write_index[8:0]);
-            wire epoch_match = (target_value[9] == write_index[9]);
-            wire word_unread = (read_pointer != NUMBER) | ~slot_issued;
+            wire word_unread = ~read_entry[index] | ~slot_issued;
             wire overwrite_hit = awaiting[index] & writing & address_match & ~epoch_match & word_unread;
             wire finish_hit = awaiting[index] & ~finished[index] & crossing_end & address_match & epoch_match;
 
@@ -168,7 +215,7 @@ module vattern_readout (
                     invalid_flag <= invalid_at_push;
                     overwritten_flag <= 1'b0;
                 end else begin
-                    if (read_complete & (read_pointer == NUMBER)) begin
+                    if (read_complete & read_entry[index]) begin
                         awaiting_flag <= 1'b0;
                     end
                     if (finish_hit) begin
@@ -188,6 +235,8 @@ module vattern_readout (
             assign finished[index] = finished_flag;
             assign invalid[index] = invalid_flag;
             assign overwritten[index] = overwritten_flag;
+            assign same[index] = address_match & epoch_match;
+            assign same_step[index] = address_step & epoch_step;
         end
     endgenerate
 
@@ -201,27 +250,74 @@ module vattern_readout (
     wire [2:0] written;
     wire [2:0] space;
 
-    wire       reading = awaiting[read_pointer];
-    wire [9:0] read_target = entry_target[10 * read_pointer +: 10];
-    wire       read_finished = finished[read_pointer];
+    reg        reading;             // awaiting flag of the read entry
+    reg        read_finished;       // finished flag of the read entry
+    reg        read_same;           // same flag of the read entry
 
-    assign slot_open = {eng_slot == 2'd1, eng_slot == 2'd0, eng_slot == 2'd2};
-    assign written = {read_finished, read_finished, read_finished | (read_target == write_index)};
+    assign slot_open = {eng_slot_onehot[1], eng_slot_onehot[0], eng_slot_onehot[2]};
+    assign written = {read_finished, read_finished, read_finished | read_same};
     assign space = ~in_flight & ~read_capture & (~pin_full | ~buffer_full);
     assign read_request = {3{reading}} & ~issued & slot_open & written & space;
-    assign read_address = read_target[8:0];
     assign read_complete = reading & ((issued | read_request) == 3'b111);
+
+    // READ ENTRY SELECT
+    // The read entry's flags and address are registered copies, loaded with
+    // the next state of the entry at the next read pointer.
+    reg  [8:0] address_after;
+    integer    position;
+
+    always @(*) begin
+        address_after = 9'd0;
+        for (position = 0; position < 16; position = position + 1) begin
+            address_after = address_after | ({9{next_read_entry[position]}} & entry_target[10 * position +: 9]);
+        end
+    end
+
+    wire load_at_read = push & |(write_entry & read_entry);
+    wire load_at_after = push & |(write_entry & next_read_entry);
+    wire match_load_at_read = load_at_read | scan_en;
+    wire match_load_at_after = load_at_after | scan_en;
+
+    // Read entry kept
+    wire       same_ahead = energy_strobe ? |(read_entry & same_step) : read_same;
+    wire       reading_kept = reading | load_at_read;
+    wire       finished_kept = load_at_read ? target_finished : (read_finished | (reading & crossing_end & read_same));
+    wire       same_kept = match_load_at_read ? target_same_next : same_ahead;
+    wire [8:0] address_kept = match_load_at_read ? target[8:0] : read_address;
+
+    // Next entry
+    wire       awaiting_after = |(next_read_entry & awaiting);
+    wire       finished_after = |(next_read_entry & finished);
+    wire       same_after = |(next_read_entry & same);
+    wire       same_after_ahead = energy_strobe ? |(next_read_entry & same_step) : same_after;
+    wire       reading_advance = awaiting_after | load_at_after;
+    wire       finished_advance = load_at_after ? target_finished : (finished_after | (awaiting_after & crossing_end & same_after));
+    wire       same_advance = match_load_at_after ? target_same_next : same_after_ahead;
+    wire [8:0] address_advance = match_load_at_after ? target[8:0] : address_after;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             issued <= 3'd0;
             in_flight <= 3'd0;
-            read_pointer <= 4'd0;
+            read_entry <= 16'd1;
+            reading <= 1'b0;
+            read_finished <= 1'b0;
+            read_same <= 1'b0;
+            read_address <= 9'd0;
         end else begin
             issued <= read_complete ? 3'd0 : (issued | read_request);
             in_flight <= read_request;
             if (read_complete) begin
-                read_pointer <= read_pointer + 4'd1;
+                read_entry <= next_read_entry;
+                reading <= reading_advance;
+                read_finished <= finished_advance;
+                read_same <= same_advance;
+                read_address <= address_advance;
+            end else begin
+                reading <= reading_kept;
+                read_finished <= finished_kept;
+                read_same <= same_kept;
+                read_address <= address_kept;
             end
         end
     end
@@ -281,14 +377,17 @@ module vattern_readout (
                           3'd0, entry_target[10 * send_pointer +: 9]};
 
     assign send = output_free & ((send_word == 2'd0) ? header_ready : word_ready);
-    assign pop = take[2];
+
+    // Pop is built from the last word's own terms rather than from send, so
+    // that push and the entry loads do not wait for the header select.
+    assign pop = output_free & take_select[2] & buffer_full[2];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ro_valid <= 1'b0;
             send_word <= 2'd0;
             send_pointer <= 4'd0;
-            write_pointer <= 4'd0;
+            write_entry <= 16'd1;
             entries_in_use <= 5'd0;
             drop_pending <= 1'b0;
         end else begin
@@ -302,7 +401,7 @@ module vattern_readout (
                 send_pointer <= send_pointer + 4'd1;
             end
             if (push) begin
-                write_pointer <= write_pointer + 4'd1;
+                write_entry <= {write_entry[14:0], write_entry[15]};
             end
             entries_in_use <= entries_in_use + {4'd0, push} - {4'd0, pop};
             drop_pending <= accept_dropped | (drop_pending & ~header_send);

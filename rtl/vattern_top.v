@@ -268,21 +268,23 @@ module vattern_top (
 
     // EAST REGION
     wire [1:0] eng_slot;
+    wire [3:0] eng_slot_onehot;
     wire [9:0] write_index;
     wire       crossing_end;
 
     vattern_framer u_framer (
-        .clk           (clk),
-        .rst_n         (clk_reset_n),
-        .energy        (lane3_energy_out),
-        .energy_strobe (lane3_energy_strobe_out),
-        .energy_valid  (lane3_energy_valid_out),
-        .eng_data      (eng_data),
-        .eng_sof       (eng_sof),
-        .eng_valid     (eng_valid),
-        .eng_slot      (eng_slot),
-        .write_index   (write_index),
-        .crossing_end  (crossing_end)
+        .clk             (clk),
+        .rst_n           (clk_reset_n),
+        .energy          (lane3_energy_out),
+        .energy_strobe   (lane3_energy_strobe_out),
+        .energy_valid    (lane3_energy_valid_out),
+        .eng_data        (eng_data),
+        .eng_sof         (eng_sof),
+        .eng_valid       (eng_valid),
+        .eng_slot        (eng_slot),
+        .eng_slot_onehot (eng_slot_onehot),
+        .write_index     (write_index),
+        .crossing_end    (crossing_end)
     );
 
     wire [2:0]  read_request;
@@ -323,9 +325,10 @@ module vattern_top (
         .accept_bunch          (east_bunch_number),
         .crossings_since_start (east_crossings_since_start),
         .l0_latency            (l0_latency),
-        .eng_slot              (eng_slot),
+        .eng_slot_onehot       (eng_slot_onehot),
         .eng_valid             (eng_valid),
         .write_index           (write_index),
+        .energy_strobe         (lane3_energy_strobe_out),
         .crossing_end          (crossing_end),
         .read_request          (read_request),
         .read_address          (read_address),

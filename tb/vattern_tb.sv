@@ -2001,6 +2001,37 @@ module vattern_tb;
     wait_crossings(TAPS + 8);
   endtask
 
+  // Five one-cycle crossings bring each pair's second accept in before the first accept's target ends, and its
+  // entry becomes the read entry while its own target is still in the pipeline. The accept ahead of each pair
+  // moves the pairs through every derandomizer entry.
+  task automatic pending_pairs();
+    strobe_plan_t plan;
+    plan.bcr = 0;
+    plan.ecr = 0;
+    for (int pair = 0; pair < DERANDOMIZER_DEPTH; pair++) begin
+      plan.l0a = 1;
+      plan.gap = 3;
+      strobe_plan.push_back(plan);
+
+      plan.l0a = 0;
+      for (int i = 0; i < TAPS + 8; i++)
+        strobe_plan.push_back(plan);
+
+      plan.gap = 1;
+      for (int i = 1; i <= 5; i++) begin
+        plan.l0a = (i == 4);
+        strobe_plan.push_back(plan);
+      end
+      plan.l0a = 1;
+      plan.gap = 3;
+      strobe_plan.push_back(plan);
+
+      while (strobe_plan.size() > 0)
+        @(posedge clk);
+    end
+    wait_crossings(TAPS + 6);
+  endtask
+
   task automatic test_strobes();
     int gaps[5] = '{1, 2, 4, 5, 6};
 
@@ -2052,6 +2083,8 @@ module vattern_tb;
     expect_register(STROBE_ERRORS, 32'(strobe_errors_expected));
     if (strobe_errors_expected != 96)
       error($sformatf("bench: %0d strobe faults injected, 96 planned", strobe_errors_expected));
+
+    pending_pairs();
     wait_crossings(10);
     drain_readout();
     final_checks();

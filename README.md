@@ -131,6 +131,7 @@ These cover what `signoff` does not measure.
 | `scripts/check_sram_pins.tcl` | every SRAM pin register free of asynchronous reset | a copy with one such reset reconnected (`make check-sram-pins-bad`) |
 | `scripts/scan_shift_sim.sh` | a pattern through every scan chain of the placed lane and top, every SRAM `A_MEN` low in shift | a copy with two scan inputs swapped (`make scan-sim-bad`) |
 | `scripts/reset_xcheck.sh` | no control output unknown after reset (Icarus, four-state) | a run without reset (`make reset-xcheck-bad`) |
+| `tests/readout_equivalence/` | framer and readout equal in every cycle at every port to their copies from before the registered read select (sby, k-induction and a 10-cycle bound, Yices) | a copy with the overwrite check's other-epoch term inverted (`make readout-equivalence-bad`) |
 | `scripts/check_tm2_spacing.py` | TopMetal2 lines over 5 um wide keep 5 um to any line beside them for over 50 um; the lane has no TopMetal2 | a generated layout with two 6 um lines 4 um apart (`make tm2-spacing-bad`) |
 | `scripts/utilization.tcl` | utilization by the architecture's definition at any stage | a bound of 30% (`make utilization-bad`) |
 | `scripts/latency_report.sh` | measured latency of each of the 12 channels, all equal and at most 27 cycles | a log with channel 7 three cycles late (`make latency-report-bad`) |
