@@ -10,8 +10,13 @@ include $(dir $(DESIGN_CONFIG))config.mk
 # and SRAMs and clustered them up to 2.6 mm apart: one cluster buffer
 # landed at the die's south edge, and the readout gates behind it came
 # 1.3 ns late (run top-route-2). Macro clusters are held to 150 um.
+#
+# Buffers stood every 200 um along the branches, and the registers' clock
+# arrived 4.96 ns after the pin at the slow corner on the global routes of
+# run top-route-5. A buf_16 drives 500 um of upper-metal wire within the
+# slew limit, and at that distance the arrival fell to 4.47 ns.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-    -distance_between_buffers 200 -apply_ndr none -macro_clustering_max_diameter 150
+    -distance_between_buffers 500 -apply_ndr none -macro_clustering_max_diameter 150
 export TOP_LANE_SLOW_LIB = $(LANE_VIEWS)/vattern_lane_slow.lib
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -22,14 +27,14 @@ export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.1
 
 # GLOBAL ROUTE
-# The flow's repair on the global routes (508 resized, 118 buffers) left a
-# congestion that its incremental reroute refuses (GRT-0232, run
-# top-route-2's second attempt), so it stays off and the stage is timed
-# without repair. The hook still wraps the repair steps with the move into
-# the north band for when it is turned on.
+# The flow's repair on the global routes runs before the tree is balanced on
+# them, so it stays off; post_global_route.tcl balances the tree and then
+# runs the same repair, whose steps the pre-route hook follows with the move
+# into the north band.
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 
 # DETAILED ROUTE AND FILL
 # Decap cells placed after routing break Metal1 spacing on this kit.

@@ -164,15 +164,18 @@ proc clock_balance::raise_net {net target step slack} {
 
 # parasitics: "placement" estimates them again each round; "keep" times on
 # what is loaded (extracted parasitics on a routed database, where each new
-# buffer stands at the pin that it feeds).
+# buffer stands at the pin that it feeds); "global_routing" reads the
+# arrivals on the global routes and then inserts on placement estimates,
+# because the resizer cannot edit nets under the global routes' estimate
+# (EST-0104).
 proc clock_balance::run {lane_lib fraction step slack rounds {parasitics placement}} {
     variable count
     variable latest
     variable sink_arrival
     set lane_insertion [lane_insertion $lane_lib]
     for {set round 0} {$round < $rounds} {incr round} {
-        if {$parasitics eq "placement"} {
-            estimate_parasitics -placement
+        if {$parasitics in {placement global_routing}} {
+            estimate_parasitics -$parasitics
         }
         set sink_arrival {}
         set latest {}
@@ -189,6 +192,9 @@ proc clock_balance::run {lane_lib fraction step slack rounds {parasitics placeme
             set target [percentile $arrivals $fraction]
         }
         set before $count
+        if {$parasitics eq "global_routing"} {
+            estimate_parasitics -placement
+        }
         raise_net [[ord::get_db_block] findNet clk] $target $step $slack
         utl::info FLW 931 [format "Clock balance round %d: target %.3f ns, sinks %.3f to %.3f ns, %d buffers added." \
             $round $target [percentile $arrivals 0.0] [percentile $arrivals 1.0] [expr {$count - $before}]]
@@ -240,4 +246,56 @@ proc clock_balance::skew_endpoints {step setup_margin hold_margin} {
         incr skewed
     }
     utl::info FLW 932 "Useful skew: $skewed registers clocked later, [expr {$count - $before}] buffers added."
+}
+
+# FAR CLOCK SINKS
+# On the top of run top-route-4 a level-4 clock buffer stood in the north
+# band 1.2 mm from the seven registers that it drove, and their clock pins
+# saw 405 ps of slew at the typical corner (limit 150 ps). Registers farther
+# than the given distance from their clock driver get a buffer of their own
+# net at their centroid. (The resizer's repair_clock_nets rebuffered the
+# whole tree and broke its balance by 0.6 ns in a trial of that run.)
+proc clock_balance::buffer_far_sinks {distance} {
+    variable far_count
+    if {![info exists far_count]} {
+        set far_count 0
+    }
+    set far_nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_register $inst]} continue
+        set clock [$inst findITerm CLK]
+        set net [$clock getNet]
+        if {$net eq "NULL"} continue
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq "" || ![is_tree_cell [$driver getInst]]} continue
+        lassign [[$driver getInst] getLocation] dx dy
+        lassign [$inst getLocation] x y
+        if {abs($x - $dx) + abs($y - $dy) > [ord::microns_to_dbu $distance]} {
+            dict lappend far_nets [$net getName] $clock
+        }
+    }
+    set added 0
+    dict for {name clocks} $far_nets {
+        set x 0
+        set y 0
+        set pins {}
+        foreach clock $clocks {
+            lassign [[$clock getInst] getLocation] px py
+            incr x $px
+            incr y $py
+            lappend pins [sta::find_pin "[[$clock getInst] getName]/CLK"]
+        }
+        set count [llength $clocks]
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+            -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]] \
+            -buffer_name clkfar_$far_count -net_name clkfar_${far_count}_net
+        incr far_count
+        incr added
+    }
+    utl::info FLW 944 "$added clock buffers put beside registers far from their clock driver."
 }

@@ -80,49 +80,7 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 clock_balance::run $::env(TOP_LANE_VIEWS)/vattern_lane_slow.lib 0.9 0.11 0.1 1 keep
 
 # FAR CLOCK SINKS
-# On the top of run top-route-4 a level-4 clock buffer stood in the north
-# band 1.2 mm from the seven registers that it drove, and their clock pins
-# saw 405 ps of slew at the typical corner (limit 150 ps). Registers more
-# than 300 um from their clock driver get a buffer of their own net at their
-# centroid. (The resizer's repair_clock_nets rebuffered the whole tree and
-# broke its balance by 0.6 ns in a trial of this run.)
-set far_nets {}
-foreach inst [$block getInsts] {
-    if {![clock_balance::is_register $inst]} continue
-    set clock [$inst findITerm CLK]
-    set net [$clock getNet]
-    if {$net eq "NULL"} continue
-    set driver ""
-    foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-            set driver $other
-        }
-    }
-    if {$driver eq "" || ![clock_balance::is_tree_cell [$driver getInst]]} continue
-    lassign [[$driver getInst] getLocation] dx dy
-    lassign [$inst getLocation] x y
-    if {abs($x - $dx) + abs($y - $dy) > [ord::microns_to_dbu 300.0]} {
-        dict lappend far_nets [$net getName] $clock
-    }
-}
-set far_count 0
-dict for {name clocks} $far_nets {
-    set x 0
-    set y 0
-    set pins {}
-    foreach clock $clocks {
-        lassign [[$clock getInst] getLocation] px py
-        incr x $px
-        incr y $py
-        lappend pins [sta::find_pin "[[$clock getInst] getName]/CLK"]
-    }
-    set count [llength $clocks]
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-        -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]] \
-        -buffer_name clkfar_$far_count -net_name clkfar_${far_count}_net
-    incr far_count
-}
-utl::info FLW 944 "ECO: $far_count clock buffers put beside registers far from their clock driver."
+clock_balance::buffer_far_sinks 300.0
 
 # REPAIR ON EXTRACTED PARASITICS
 # A net that the repair creates or reconnects has no extracted parasitics

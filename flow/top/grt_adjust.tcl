@@ -26,6 +26,12 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment Metal2 0.1
 set_global_routing_layer_adjustment Metal3 0.1
 
+# The frame buffer words cross two SRAMs on Metal5, the only horizontal layer
+# open over them, and 33 overflows stayed there at the flow's reduction of
+# 0.15 (run top-route-5). Metal5 carries 8% of the top's wire and no cell
+# pin, so it keeps its full capacity.
+set_global_routing_layer_adjustment Metal5 0.0
+
 # TopMetal1 is 1.64 um wide at 1.64 um spacing on a 2.28 um track pitch, so
 # a track beside a via is often lost.
 set_global_routing_layer_adjustment TopMetal1 0.2

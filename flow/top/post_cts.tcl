@@ -28,6 +28,41 @@ if {[llength $sram_delay_buffers]} {
     remove_buffers {*}$sram_delay_buffers
 }
 
+# REGISTER TREE ROOT
+# The tree builder delays the whole register tree by a chain of buffers at
+# its root to meet the latency that it expects at the macros, 20 buffers or
+# about 2 ns at the slow corner (run top-route-5), and the balance below then
+# raised the lanes to the registers again. Every nanosecond of insertion
+# costs the port budgets about 0.05 ns of derate, so the chain is removed and
+# the balance below raises whichever side comes early.
+proc on_register_root {inst} {
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1} {
+        return 0
+    }
+    set load [lindex $loads 0]
+    if {[string match clkbuf_regs_* [$load getName]]} {
+        return 1
+    }
+    return [expr {[string match delaybuf_* [$load getName]] && [on_register_root $load]}]
+}
+
+set root_delay_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match delaybuf_* [$inst getName]] && [on_register_root $inst]} {
+        lappend root_delay_buffers [$inst getName]
+    }
+}
+utl::info FLW 926 "Removing [llength $root_delay_buffers] delay buffers from the register tree's root."
+if {[llength $root_delay_buffers]} {
+    remove_buffers {*}$root_delay_buffers
+}
+
 # CLOCK FANOUT
 # At this buffer distance the smaller gated trees get no buffer between the
 # root and the last level, so a root can drive 16. Its loads are split by x

@@ -83,3 +83,18 @@ repair_design_helper
 move_to_band
 detailed_placement
 global_connect
+
+# SCAN ENABLE TREE
+# The tree's nets were held from the resizer through placement
+# (scan_enable_tree.tcl). They are released here, because hold repair after
+# the clock tree stopped on a held net (ODB-0373, run top-route-5) and antenna
+# repair cannot put a diode on one.
+set released 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch] && [string match scan_enable_* [$net getName]]} {
+        $net setDoNotTouch 0
+        incr released
+    }
+}
+utl::info FLW 933 "Released $released scan-enable tree nets to the resizer."
+

@@ -5,8 +5,20 @@ set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] grt_adjust.tcl]
 
 # A residue of overflow, which the detailed router clears, must not stop the
-# first global route.
+# first global route, nor the flow's incremental reroutes after it. After
+# the registered read select, 33 overflows stayed on Metal5 where the frame
+# buffer words cross the SRAMs' edges, and the reroute after power recovery
+# stopped on them (GRT-0116, run top-route-5).
 set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
+if {[info commands ::flow_global_route] eq ""} {
+    rename ::global_route ::flow_global_route
+    proc ::global_route {args} {
+        if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+            lappend args -allow_congestion
+        }
+        return [::flow_global_route {*}$args]
+    }
+}
 
 # SOUTH EDGE
 # The lane abstract leaves its bottom 3.56 um open, and the die margin below
@@ -28,19 +40,6 @@ foreach layer_name $south_layers {
         odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $lane_strip}]
     }
 }
-
-# SCAN ENABLE TREE
-# The tree's nets were held from the resizer through placement and the clock
-# tree (scan_enable_tree.tcl). Antenna repair cannot put a diode on a held
-# net, so they are released here.
-set released 0
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch] && [string match scan_enable_* [$net getName]]} {
-        $net setDoNotTouch 0
-        incr released
-    }
-}
-utl::info FLW 933 "Released $released scan-enable tree nets for antenna repair."
 
 # LANE PIN DIODES
 # The lane abstract carries no antenna figures, so a net that the top routes

@@ -1,5 +1,5 @@
 # TOP
-TOP_THREADS := 12
+TOP_THREADS := 8
 TOP_WORK := build/top
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/vattern_top/base
 TOP_STAMPS := $(TOP_WORK)/stamps
@@ -86,7 +86,8 @@ TOP_BACKEND_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/back
 TOP_CTS_INPUTS := $(TOP_STAMPS)/place $(TOP_STAMPS)/backend_views flow/top/backend.mk \
     flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/move_to_band.tcl \
     flow/top/clock_balance.tcl
-TOP_GLOBAL_ROUTE_INPUTS := $(TOP_STAMPS)/cts flow/top/pre_global_route.tcl flow/top/grt_adjust.tcl
+TOP_GLOBAL_ROUTE_INPUTS := $(TOP_STAMPS)/cts flow/top/pre_global_route.tcl flow/top/grt_adjust.tcl \
+    flow/top/post_global_route.tcl flow/top/clock_balance.tcl flow/top/move_to_band.tcl
 
 LANE_STAGE_4_cts := lane-cts
 LANE_STAGE_5_1_grt := lane-global-route

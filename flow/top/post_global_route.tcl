@@ -1,0 +1,36 @@
+# CLOCK BALANCE ON THE GLOBAL ROUTES
+# The tree is balanced after its build on placement estimates with Metal4's
+# wire figures, which suit the long branches but not the short subtrees
+# behind the clock gates. On the global routes of run top-route-5 the
+# readout's gated registers came at 4.93 ns (median, slow corner) and the
+# free ones at 4.60, and ro_ready, whose budget counts from the mean arrival,
+# missed setup by 0.44 ns at an early free register. Far sinks get their own
+# buffer and early leaves are raised again here, on the global routes'
+# parasitics, and the changed nets are routed incrementally.
+source [file join [file dirname [info script]] move_to_band.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+global_route -start_incremental
+clock_balance::run $::env(TOP_LANE_SLOW_LIB) 0.9 0.11 0.1 1 global_routing
+clock_balance::buffer_far_sinks 300.0
+move_to_band
+detailed_placement
+check_placement
+global_connect
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# REPAIR ON THE BALANCED TREE
+# The flow's own repair after global routing runs before this hook, on the
+# tree as it was built, so it stays off (SKIP_INCREMENTAL_REPAIR) and the
+# same repair runs here once the tree is balanced: on the global routes of
+# run top-route-5, setup -0.124 ns (ro_ready into the readout and u_regs)
+# and hold -0.126 ns at the fast corner were left.
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement
+global_connect
+global_route -end_incremental
+estimate_parasitics -global_routing
