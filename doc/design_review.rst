@@ -149,3 +149,112 @@ the bench run or flow run that covers it. Bench runs are named by their
      - ``reset_clk`` (coefficients read back after a reset in mid-run) and the
        SRAM pin check on both placed levels; RTL simulation cannot show the
        damage itself
+
+Closure findings
+----------------
+
+A reading of the routed top of ``top-route-4`` and of the flow that built it
+added the cases C1 to C10. Each row names the run or check that decided it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Every readout entry compared its target with ``write_index``, decoded
+       ``eng_slot`` and the read pointer and updated four flags in one cycle,
+       and the read side muxed the 16 entries back into the read pointer.
+       Placed apart on the routed top, that missed setup by 2.371 ns.
+     - serious
+     - One-hot registered slot and pointers, each entry's match registered a
+       cycle ahead against the next write index, registered read select, the
+       accept check selected last by the late crossing end. Every port of
+       ``vattern_top`` is unchanged in every cycle.
+     - ``make readout-equivalence`` (k-induction, frozen against new),
+       ``readout-equivalence-bad``; ``strobes`` (mutant 107); run
+       ``top-route-5``
+   * - C2
+     - The flow extracted with a tenth of the technology LEF's cut resistance
+       and read one nominal SPEF into both corners, while sign-off scales
+       capacitance by 1.12 at the slow corner and 0.88 at the fast one. The
+       project's reports read 0.72 ns better than sign-off's.
+     - serious
+     - Extraction restores the LEF's cut resistances, and each corner reads
+       its scaled copy; placement and global-route estimates are scaled per
+       corner. The ECO removes clock reconvergence pessimism as sign-off does.
+     - Run ``rc-corners-1`` (setup -2.371 and hold +0.006 ns, equal to
+       sign-off's on the same layout)
+   * - C3
+     - The top was placed without timing, because rebuffering ``scan_en``
+       (2,194 loads) stopped timing-driven placement.
+     - moderate
+     - ``scan_en`` is kept from the resizer through global placement and
+       gets a placed two-level tree after it; the top is placed
+       timing-driven.
+     - Run ``top-route-5`` (placed slack -0.330 to +0.228 ns on the frozen
+       RTL, sign-off RC)
+   * - C4
+     - Repair strung ``sg13g2_buf_1`` trees into 0.1 to 0.2 pF routed loads
+       (20 slew and 3 load misses at sign-off).
+     - moderate
+     - Repair keeps 20% slew and load margins at every stage of the top; the
+       ECO's design repair times on sign-off RC.
+     - Run ``top-route-5``, sign-off ``electrical``
+   * - C5
+     - Nets that the ECO rerouted broke the antenna rule (11 nets); the lane
+       abstract carries no antenna figures.
+     - moderate
+     - Diodes beside the lanes' inputs and the gates that they drive before
+       global route (kept); the ECO's detailed route has an antenna round in
+       which the repaired nets get new global routes first.
+     - Run ``top-route-5``, sign-off ``antenna``
+   * - C6
+     - Hold repair padded setup-critical readout paths, because gated entry
+       clocks came after the free flag registers (1,551 delay cells in one
+       ECO round).
+     - serious
+     - The tree is balanced again on the global routes, so gated and free
+       registers arrive together, and hold is repaired with clock
+       reconvergence pessimism removed.
+     - Run ``top-route-5`` (delay cells before and after in its record)
+   * - C7
+     - Scan chains were dealt to bands by height before cells left over a
+       lane were lifted into the north band, so chains with low lane pins
+       climbed to the band and back.
+     - minor
+     - Flops are ordered where they will be placed, the flops between two
+       lanes join the chain with the highest lane pins, and each band is
+       linked column by column west to east.
+     - Top floorplan check (fails on a step back west of more than half a
+       lane pitch; ``top-check-floorplan-bad``), ``top-scan-sim``
+   * - C8
+     - Flat timing listed the SRAM enable's synchronizer input from
+       ``rst_n`` as unconstrained.
+     - minor
+     - The reset pins' path delay bounds it in the top and flat alike; flat
+       timing counts an endpoint with a bounded path as constrained and fails
+       on any other.
+     - ``make flat-timing-unconstrained-bad``
+   * - C9
+     - Top register clock pins arrived 3.2 to 4.0 ns after the pin at the
+       slow corner, and every nanosecond costs about 0.05 ns of derate on
+       each side of a port path.
+     - moderate
+     - The register tree's root delay chain is removed and branch buffers
+       stand every 500 um. Insertion and skew are measured at each level by
+       ``scripts/clock_insertion.tcl``. A trunk on the upper metals was not
+       tried.
+     - ``make lane-clock-insertion top-clock-insertion``, run ``top-route-5``
+   * - C10
+     - The two pending rows on the locked cell counts misread the limit, which
+       is the ceiling of the size check (synthesized cells at most 1.5 times
+       it).
+     - minor
+     - Rows removed; cells are reported against the requirements' estimates
+       in the README.
+     - ``signoff run --only lock,design``

@@ -16,14 +16,19 @@ namespace eval clock_balance {
     variable count 0
 }
 
-# Largest insertion of the lane's clock from its slow view.
+# Mean clock arrival at the lane's registers from its pin, written beside its
+# slow view (lane_views.tcl).
 proc clock_balance::lane_insertion {lib_file} {
-    set text [read [set f [open $lib_file]]]
-    close $f
-    if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-        utl::error FLW 930 "No max_clock_tree_path in $lib_file."
+    set name [file rootname $lib_file].insertion
+    if {![file readable $name]} {
+        utl::error FLW 930 "No lane register insertion in $name."
     }
-    return $value
+    set text [string trim [read [set f [open $name]]]]
+    close $f
+    if {![string is double -strict $text]} {
+        utl::error FLW 930 "Unreadable lane register insertion in $name."
+    }
+    return $text
 }
 
 proc clock_balance::is_register {inst} {

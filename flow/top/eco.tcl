@@ -36,11 +36,52 @@ set block [ord::get_db_block]
 
 # Snapshot of the placement, to find what the repair touches.
 proc snapshot {} {
-    set state {}
+    set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
-    return $state
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [list $cells $nets]
+}
+
+# Wires of every net whose pins changed or whose cells moved or resized
+# since the snapshot.
+proc destroy_touched_wires {before label} {
+    lassign $before cells_before nets_before
+    lassign [snapshot] cells_after
+    set touched {}
+    dict for {name state} $cells_after {
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+            dict set touched $name 1
+        }
+    }
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        set hit 0
+        foreach iterm [$net getITerms] {
+            set inst_name [[$iterm getInst] getName]
+            lappend pins "$inst_name/[[$iterm getMTerm] getName]"
+            if {[dict exists $touched $inst_name]} {
+                set hit 1
+            }
+        }
+        set name [$net getName]
+        if {!$hit && [dict exists $nets_before $name] && [dict get $nets_before $name] eq [lsort $pins]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    utl::info FLW 941 "ECO $label: [dict size $touched] cells added, moved or resized; wires of $destroyed nets destroyed."
 }
 
 proc report_slack {label} {
@@ -59,14 +100,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 remove_fillers
 set before [snapshot]
-set nets_before {}
-foreach net [$block getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set nets_before [$net getName] [lsort $pins]
-}
 
 global_route -start_incremental
 source [file join [file dirname [info script]] move_to_band.tcl]
@@ -88,8 +121,7 @@ clock_balance::buffer_far_sinks 300.0
 # in run top-route-4 the repair reported -0.08 ns and the rerouted top read
 # -1.24. Setup is therefore repaired by sizing alone, which keeps every net
 # and its parasitics; load and slew limits by the flow's repair, which
-# resizes first and buffers only what sizing cannot mend. Sign-off scales
-# capacitance by 1.12 at the slow corner, hence the setup margin.
+# resizes first and buffers only what sizing cannot mend.
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -match_cell_footprint \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
@@ -108,34 +140,7 @@ detailed_placement
 check_placement
 global_connect
 
-# Wires of every net whose pins changed or whose cells moved or resized.
-set after [snapshot]
-set touched {}
-dict for {name state} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-        dict set touched $name 1
-    }
-}
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    set hit 0
-    foreach iterm [$net getITerms] {
-        set inst_name [[$iterm getInst] getName]
-        lappend pins "$inst_name/[[$iterm getMTerm] getName]"
-        if {[dict exists $touched $inst_name]} {
-            set hit 1
-        }
-    }
-    set name [$net getName]
-    if {!$hit && [dict exists $nets_before $name] && [dict get $nets_before $name] eq [lsort $pins]} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
-}
-utl::info FLW 941 "ECO: [dict size $touched] cells added, moved or resized; wires of $destroyed nets destroyed."
+destroy_touched_wires $before repair
 
 # The new hold cells crowd the west strip; the detailed router clears the
 # residue of global overflow.
@@ -181,10 +186,27 @@ proc route_with_retry {route_args} {
 }
 
 route_with_retry $route_args
-# Antennas are checked and reported, not repaired, after the ECO's detailed
-# route. In run top-route-4 a round of diodes there had the router stop on
-# congested guides (DRT-0352) with the repaired nets' wires removed, and 96
-# nets were left open; sign-off's antenna check passed the rounds without it.
+
+# ANTENNA ROUND
+# In run top-route-4 the ECO's reroute left 11 nets over the antenna ratio,
+# and a round of diodes followed by a plain detailed route stopped on
+# congested guides (DRT-0352) with 96 nets open, because the repaired nets
+# kept the guides of their old route. Here every net that the diodes or
+# their legalization touch loses its wires and gets a global route of its
+# own before the detailed router runs again.
+set antenna_nets [check_antennas]
+utl::info FLW 945 "ECO: $antenna_nets nets over the antenna ratio after the detailed route."
+if {$antenna_nets > 0} {
+    set before_diodes [snapshot]
+    global_route -start_incremental
+    repair_antennas -ratio_margin 10
+    detailed_placement
+    check_placement
+    global_connect
+    destroy_touched_wires $before_diodes antennas
+    global_route -end_incremental -allow_congestion
+    route_with_retry $route_args
+}
 check_antennas -report_file [file rootname $::env(ECO_OUT)]_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect

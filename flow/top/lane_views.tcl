@@ -46,6 +46,35 @@ if {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne ""} {
 set view $::env(VIEW_DIR)/vattern_lane_$corner.lib
 write_timing_model -library_name vattern_lane_$corner -cell_name vattern_lane $view
 
+# REGISTER INSERTION
+# The top balances its registers to the lanes' registers. The view's clock
+# tree path (1.45 ns at the slow corner) came 0.1 to 0.2 ns under the lanes'
+# register arrival in flat timing of run top-route-5, where the top's tree
+# drives the lane's clock wire and the 5% derate applies, and lanes 0 and 3
+# were clocked 0.25 ns after the top's registers. The mean arrival is measured
+# here in the same way, once the view is written, and kept beside it. A buf_8
+# at the pin stands for the top's leaf buffer and its wire: it gives 1.59 ns
+# at the slow corner, where flat timing measured 1.60 to 1.66 ns from the
+# lanes' pins (a buf_16 gave 1.52 and a buf_4 1.73).
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+set arrivals {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && ![string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend arrivals $arrival
+    }
+}
+if {[llength $arrivals] == 0} {
+    error "lane_views.tcl: no register clock arrival"
+}
+set mean [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set file [open [file rootname $view].insertion w]
+puts $file [format %.4f $mean]
+close $file
+puts "Mean register clock arrival at $corner: [format %.3f $mean] ns over [llength $arrivals] registers"
+
 # Before the tree, write_timing_model still derives a clock insertion from the
 # bare clock net (several ns over 4,000 sinks), and the top would subtract it
 # from every clock-to-output arc. Those arcs are dropped, so the view stays

@@ -11,6 +11,12 @@ proc channel_of {name} {
     if {[regexp {^u_latency_buffer\.bank\\\[(\d)\\\]\.(data|u_clock_gate)} $name -> bank]} {
         return $bank
     }
+    # A frame buffer's clock gate stays with the readout control. Moved into
+    # the channel, its enable, which follows ro_ready, ran 0.2 pF at 1.3 ns of
+    # slew and missed setup by 0.29 ns in flat timing (run top-route-5).
+    if {[regexp {^u_readout\.frame_buffer\\\[(\d)\\\]\.u_clock_gate} $name]} {
+        return ""
+    }
     if {[regexp {^u_readout\.frame_buffer\\\[(\d)\\\]\.} $name -> word]} {
         return $word
     }

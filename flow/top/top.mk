@@ -126,8 +126,11 @@ top-route: top-global-route
 # The ECO reads the routed database as the route stage left it and writes
 # the one that the final stage reads. It times each corner on the RC that
 # sign-off uses there, with clock reconvergence pessimism removed as
-# sign-off removes it.
-TOP_ECO_MARGINS := SETUP_MARGIN=0.25 HOLD_MARGIN=0.08
+# sign-off removes it. The hold margin covers the reroute. The setup margin
+# also covers the lanes' registers, which flat timing sees up to 0.25 ns after
+# the top's where the top alone sees them through the lanes' views, and which
+# move the mean arrival that the port budgets count from (run top-route-5).
+TOP_ECO_MARGINS := SETUP_MARGIN=0.3 HOLD_MARGIN=0.05
 top-eco: top-route
 	$(call run_stage,$(TOP_STAMPS)/eco,$(TOP_ECO_INPUTS),$(TOP_THREADS) $(TOP_ECO_MARGINS),$(TOP_RESULTS)/5_4_eco.odb,\
 	    EXTRACT_DB=$(TOP_RESULTS)/5_route_pre_eco.odb EXTRACT_SPEF=$(TOP_RESULTS)/5_route_pre_eco.spef \

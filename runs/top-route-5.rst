@@ -1,0 +1,151 @@
+top-route-5: restructured readout, clock balanced on the global routes
+======================================================================
+
+The top rebuilt from synthesis on the readout of commit 0c2bb6d (registered
+decodes, match ahead and read select, proved equal to the frozen pair), with
+the sign-off RC at every corner (``rc-corners-1``), timing-driven placement,
+the scan-enable tree and the new scan stitch, at 8 threads. Timing below is
+the project's own report (``flow/top/report_stage.tcl``, func mode) on
+sign-off RC: estimates at placement and global route, extraction after
+detailed routing.
+
+Placement
+---------
+
+The placed top meets setup by +0.189 ns (ideal clocks). Its worst path is now
+in the input capture (``u_capture.phase_count[0]`` to ``crossing_index[9]``,
+four ``buf_8`` repeaters across the west strip); the readout's worst is
++2.089 ns (lane 3 into ``entry[14].address_match``). The same flow on the
+frozen RTL placed at +0.228 ns, and the frozen RTL placed for wire length
+alone at -0.330 ns.
+
+Global route
+------------
+
+Each row is one try of the global-route stage; the clock tree and placement
+are the same unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Change
+     - Setup slow
+     - Hold slow / fast
+     - Result
+   * - a
+     - as before
+     - n/a
+     - n/a
+     - 33 overflows on Metal5 where the frame buffer words cross the SRAMs;
+       the reroute after power recovery stopped (GRT-0116)
+   * - b
+     - incremental reroutes accept a residue
+     - n/a
+     - n/a
+     - antenna repair's reroute left no routes (EST-0005)
+   * - c
+     - Metal5 region adjustment 0 over the SRAMs
+     - n/a
+     - n/a
+     - the router's resource table broke (-2042% reduction), 122 overflows
+   * - d
+     - Metal5 layer adjustment 0
+     - -0.439
+     - -0.127 / -0.360
+     - 0 overflow; gated readout registers 4.93 ns, free 4.60 ns (median)
+   * - e
+     - tree balanced on the global routes with ``insert_buffer``
+     - n/a
+     - n/a
+     - EST-0104 (the resizer cannot edit under global-route parasitics)
+   * - f
+     - arrivals read on the global routes, buffers inserted on placement
+       estimates
+     - -0.124
+     - +0.047 / -0.126
+     - registers 4.67 to 5.10 ns
+   * - g
+     - and the flow's repair after the balance
+     - -0.194
+     - -0.124 / -0.148
+     - 9 buffers, 31 resized, 11 hold buffers; no gain on ``ro_ready``
+   * - h
+     - buffers every 500 um, register-root delay chain (24 buffers) removed
+     - -0.117 (one endpoint)
+     - -0.052 / -0.182
+     - registers at 4.41 ns (90th percentile), kept
+
+The one setup miss of try h is ``ro_ready`` into a readout entry flag: the
+input budget counts from the mean clock arrival, and the capture register
+comes 5% early under the derate.
+
+Detailed route
+--------------
+
+18 minutes to 0 violations, then two rounds of the flow's antenna repair
+(44 and 8 nets) with a detailed route each, 0 violations and 0 antenna nets
+at the end (24 minutes in all).
+
+Routed and extracted before the ECO:
+
+.. code-block:: text
+
+   slow  setup  -0.215 tns   -0.215  hold   0.013 tns    0.000
+   fast  setup   2.402 tns    0.000  hold   0.008 tns    0.000
+
+One endpoint misses: ``ro_ready`` into the clock gate of
+``frame_buffer[2]`` (its enable ``_7631_`` drives 0.2 pF at 1.3 ns of slew,
+and a gate's check counts from the clock at the gate). No slew, load or
+fanout item fails.
+
+ECO
+---
+
+``make top-eco`` with margins of 0.1 ns (setup) and 0.05 ns (hold): the tree
+balanced once on the extracted parasitics (35 buffers, 90th percentile
+3.867 ns), setup repaired by sizing, 10 hold buffers, 157 cells touched and
+the wires of 252 nets rerouted (0 violations), 0 antenna nets, so the new
+antenna round was not needed.
+
+.. code-block:: text
+
+   [INFO FLW-0940] routed slow  setup  -0.215 tns   -0.215  hold   0.013 tns    0.000
+   [INFO FLW-0940] sized slow  setup   0.134 tns    0.000  hold   0.114 tns    0.000
+   [INFO FLW-0940] eco slow  setup   0.156 tns    0.000  hold   0.152 tns    0.000
+   [INFO FLW-0940] eco fast  setup   2.526 tns    0.000  hold   0.048 tns    0.000
+
+Against ``top-route-4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-4 (sign-off)
+     - top-route-5 (after the ECO, project's report)
+   * - setup, slow
+     - -2.371
+     - +0.156
+   * - hold, fast
+     - +0.006
+     - +0.048
+   * - slew, load and fanout items
+     - 23
+     - 0
+   * - antenna nets after the ECO
+     - 11
+     - 0
+   * - delay cells (``sg13g2_dlygate*``)
+     - 619
+     - 805
+   * - register clock arrival, slow (median)
+     - 3.7
+     - 3.9
+
+The delay cells rose. Of those at the end of a chain, most feed scan inputs
+(``SCD``), which the flow's hold repair sees because its constraints leave
+``scan_en`` free; 27 chains end on functional ``D`` pins (20 on the SRAM
+write data). None lies on a path that misses setup.
+
+Not done in this run: a trunk on the upper metals to bring the insertion
+near 3 ns; the stricter antenna deck on the assembled GDS.
