@@ -172,3 +172,39 @@ tree, so it is left out of placement rows. Area is the die.
      - n/a
      - n/a
      - n/a
+   * - ``rc-corners-1``
+     - top
+     - timing of ``top-route-4`` on sign-off's RC (flow report and flat)
+     - -2.371 (was -1.653)
+     - -89.1
+     - +0.006 fast (was +0.013)
+     - n/a
+     - n/a
+     - n/a
+   * - ``lane-clean-1``
+     - lane
+     - ``lane-final`` from an empty folder; equal to ``lane-route-4``
+     - +0.838 (sign-off, ``lane-route-4``)
+     - 0
+     - +0.181
+     - 0
+     - 0
+     - 1.086
+   * - ``top-route-5``
+     - top
+     - GDS after one ECO round (restructured readout, tree balanced on the global routes)
+     - +0.156 (routed, extracted, sign-off RC); -0.117 at global route
+     - 0
+     - +0.048 fast (routed, extracted)
+     - 0
+     - 0 (router)
+     - 5.835 (4183.20 x 1394.82 um)
+   * - ``flat-4``
+     - both, flat
+     - extracted timing of ``top-route-5`` with ``lane-route-4`` on sign-off RC
+     - -0.288 (flat, ``ro_ready`` into the readout)
+     - -0.508 (flat)
+     - +0.063 fast (flat)
+     - n/a
+     - n/a
+     - n/a

@@ -149,3 +149,49 @@ write data). None lies on a path that misses setup.
 
 Not done in this run: a trunk on the upper metals to bring the insertion
 near 3 ns; the stricter antenna deck on the assembled GDS.
+
+Sign-off
+--------
+
+``signoff run signoff/vattern_top.toml --record`` on this layout (the lane's
+own run beside it gave SIGNOFF PASS with the outline goal): SIGNOFF FAIL.
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/slow_1p08V_125C: -0.037176 ns (at least 0), ro_ready to
+           u_readout.frame_buffer[2].u_clock_gate.u_cell/GATE; 1 of 6197 endpoints miss
+   FAIL  structure    6 of 7 items passed
+           fail undriven: 1 undriven nets and pins not listed under [[allow]]: place6141.A
+   FAIL  goals        3 of 4 items passed
+           fail die_area_um2: 5.852e+06 (at most 5.85e+06)
+   SIGNOFF FAIL vattern_top (not signed off): 25 passed; failed: structure, antenna,
+   electrical, goals; open: slack
+
+``antenna`` and ``electrical`` failed only because their pending rows of
+``top-route-4`` had nothing left under them (no antenna net, no slew, load or
+fanout item). Hold passes at every corner (+0.063 ns), and so do clocks,
+crossings, equivalence, gate-level runs, DRC, LVS, IR and power (147.9 mW).
+
+- The project's report read +0.156 ns where sign-off reads -0.037 ns. The
+  ECO timed with the flow's constraints, which leave ``scan_en`` free, and
+  the mean clock arrival that the ``ro_ready`` budget counts from differs
+  between the two sets. The project's report with the ``func`` constraints
+  is the one to compare with sign-off.
+- The undriven buffer: timing-driven placement had put a buffer between a
+  scan output's tie cell and its port buffer, and the scan stitch removed
+  only the tie. The stitch now removes the whole chain of buffers behind a
+  tie, and the ECO removes any buffer whose input nothing drives.
+- The die grew with the readout's registers (5,851,967 um2 against the
+  specification's 5,850,000); the sizing script now gives the excess back
+  from the east region.
+- The frame buffers' clock gates now stay with the readout control instead
+  of moving into the SRAM pin channels with their registers.
+
+The stricter antenna deck of ``signoff help closing`` on this run's
+assembled GDS (once, 11 minutes) lists five gates over a ratio of 200 without
+a diode that joins below the metal in question: 242.9 (Metal2, in lane 0 at
+397.3, 250.9 um), 218.4 (lane 0 at 420.3, 250.9), 202.9 and 201.5 (east region
+at 3876, 632 and 3915, 576) and 200.6 (lane 0 at 410, 1196). Only the first
+exceeds the 220 that the help lets stand. The lane pin diodes join these
+nets through a higher metal. This is not repaired.

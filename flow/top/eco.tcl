@@ -104,6 +104,42 @@ set before [snapshot]
 global_route -start_incremental
 source [file join [file dirname [info script]] move_to_band.tcl]
 
+# DANGLING BUFFERS
+# In run top-route-5 timing-driven placement put a buffer between a scan
+# output's tie cell and its port buffer, and the scan stitch then removed
+# the tie alone: the two buffers stayed with an undriven input (sign-off
+# structure, undriven place6141.A). A buffer whose input nothing drives is
+# removed, and so, in turn, is every buffer left behind it.
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+        set input_net [[$inst findITerm A] getNet]
+        if {$input_net ne "NULL" && [llength [$input_net getBTerms]]} continue
+        set driven 0
+        if {$input_net ne "NULL"} {
+            foreach iterm [$input_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driven 1
+                }
+            }
+        }
+        if {$driven} continue
+        set output_net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        foreach net [list $input_net $output_net] {
+            if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+        incr removed
+        set found 1
+    }
+}
+utl::info FLW 946 "ECO: $removed buffers with an undriven input removed."
+
 # CLOCK BALANCE ON EXTRACTED PARASITICS
 # The tree was balanced on estimates; on the routed top of run top-route-4
 # some free leaves of the framer, readout and latency buffer came 0.6 ns

@@ -96,46 +96,64 @@ proc link {source flops} {
     return $net
 }
 
-# A net that only a tie cell drives, or nothing, and one pin reads
-proc tied_only {net} {
-    if {$net eq "NULL" || [llength [$net getBTerms]]} {
-        return 0
-    }
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            if {![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-                return 0
-            }
-        } else {
-            incr loads
+# Buffers from a tie cell (or from nothing) to a port driver, with their
+# input nets; empty when the chain starts at real logic. Timing-driven
+# placement can put its own buffer between the tie and the port buffer.
+proc tie_chain {driver} {
+    set cells {}
+    set nets {}
+    while {[string match sg13g2_buf* [[$driver getMaster] getName]]} {
+        set input_net [[$driver findITerm A] getNet]
+        lappend cells $driver
+        if {$input_net eq "NULL"} {
+            return [list $cells $nets]
         }
+        if {[llength [$input_net getBTerms]]} {
+            return {}
+        }
+        set next ""
+        set loads 0
+        foreach iterm [$input_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set next [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads != 1} {
+            return {}
+        }
+        lappend nets $input_net
+        if {$next eq ""} {
+            return [list $cells $nets]
+        }
+        set driver $next
     }
-    return [expr {$loads == 1}]
+    if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+        lappend cells $driver
+        return [list $cells $nets]
+    }
+    return {}
 }
 
 # The last flop reaches a scan output through a buffer of its own beside the
-# port, so the port never loads a functional net.
+# port, so the port never loads a functional net. The port buffer of a
+# tied-off output goes with its tie cell, or it stays behind with an
+# undriven input.
 proc drive_port {net port name} {
     set block [ord::get_db_block]
     set port_net [[$block findBTerm $port] getNet]
     foreach iterm [$port_net getITerms] {
         if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-            set master [[$driver getMaster] getName]
-            if {[string match sg13g2_tie* $master]} {
-                odb::dbInst_destroy $driver
-            } elseif {[string match sg13g2_buf* $master] && [tied_only [[$driver findITerm A] getNet]]} {
-                # The port buffer of a tied-off output goes with its tie cell,
-                # or it stays behind with an undriven input.
-                set input_net [[$driver findITerm A] getNet]
-                odb::dbInst_destroy $driver
-                foreach tie [$input_net getITerms] {
-                    if {[$tie isOutputSignal]} {
-                        odb::dbInst_destroy [$tie getInst]
-                    }
+            set chain [tie_chain [$iterm getInst]]
+            if {[llength $chain]} {
+                lassign $chain cells nets
+                foreach cell $cells {
+                    odb::dbInst_destroy $cell
                 }
-                odb::dbNet_destroy $input_net
+                foreach input_net $nets {
+                    odb::dbNet_destroy $input_net
+                }
             } else {
                 $iterm disconnect
             }

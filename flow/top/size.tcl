@@ -69,9 +69,18 @@ set core_height [expr {ceil(($lane_height + $north) / 3.78) * 3.78}]
 set north [expr {$core_height - $lane_height}]
 set east [expr {($needed - $lane_row * $north) / $core_height - $west_strip}]
 set core_width [expr {ceil(($west_strip + $lane_row + $east) / 0.48) * 0.48}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+
+# The die stays within the specification's outline goal. The registered read
+# select of the readout took the solved die to 5,851,967 um2 (run
+# top-route-5), so the east region gives up what lies over the goal and the
+# starting utilization rises by as much.
+set max_die_area 5850000.0
+if {($core_width + 2 * $margin_x) * $die_height > $max_die_area} {
+    set core_width [expr {floor(($max_die_area / $die_height - 2 * $margin_x) / 0.48) * 0.48}]
+}
 set east [expr {$core_width - $west_strip - $lane_row}]
 set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 set free [expr {$core_width * $core_height - 4 * $lane_width * $lane_height - 3 * $channel * $lane_height}]
 
 # REPORT
