@@ -151,6 +151,12 @@ clock_balance::run $::env(TOP_LANE_VIEWS)/vattern_lane_slow.lib 0.9 0.11 0.1 1 k
 # FAR CLOCK SINKS
 clock_balance::buffer_far_sinks 300.0
 
+# The port budgets count from the mean clock arrival, which the SDC reads when
+# it is sourced. After the balance it is read again: in run top-route-5 the
+# ECO kept the mean from before its 35 clock buffers and reported +0.156 ns
+# on ro_ready where sign-off, with the new mean, read -0.037 ns.
+source $::env(TOP_SDC)
+
 # REPAIR ON EXTRACTED PARASITICS
 # A net that the repair creates or reconnects has no extracted parasitics
 # and is timed without wire, so buffering looks better here than it routes:

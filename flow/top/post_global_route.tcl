@@ -20,6 +20,11 @@ global_connect
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# The port budgets count from the mean clock arrival, read when the SDC is
+# sourced, so it is read again on the balanced tree.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+
 # REPAIR ON THE BALANCED TREE
 # The flow's own repair after global routing runs before this hook, on the
 # tree as it was built, so it stays off (SKIP_INCREMENTAL_REPAIR) and the
