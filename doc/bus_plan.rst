@@ -117,12 +117,13 @@ of a bus and groups it by the station where it starts and ends.
 ``make bus-segments`` prints the combined table, and each session leaves
 ``bus_segments.csv`` and a text table in its report.
 
-The figures below come from run ``flat-2``: the routed top of
-``top-route-4`` with its extracted SPEF and clock tree, and the routed lane of
-``lane-route-4`` with its SPEF read under each of the four instances. Setup is
-at the slow corner and hold at the fast corner, ``func`` for the data buses
-and ``shift`` for scan. The table is written by ``scripts/bus_plan_table.py``
-from the run's ``bus_segments.csv``.
+The figures below come from run ``flat-6``: the routed top of
+``top-route-7`` with its parasitics extracted as sign-off extracts them, and
+the routed lane of ``lane-route-4`` with its parasitics read under each of the
+four instances; every corner reads its capacitance scale (x1.12 slow, x0.88
+fast). Setup is at the slow corner and hold at the fast corner, ``func`` for
+the data buses and ``shift`` for scan. The table is written by
+``scripts/bus_plan_table.py`` from the run's ``bus_segments.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -137,188 +138,185 @@ from the run's ``bus_segments.csv``.
      - ``u_capture``
      - lane 0
      - 158
-     - 3.923
-     - 0.525
+     - 3.011
+     - 0.523
    * - Samples
      - lane 0
      - lane 1
      - 119
-     - 3.906
-     - 0.917
+     - 3.696
+     - 0.889
    * - Samples
      - lane 1
      - lane 2
      - 119
-     - 3.990
-     - 0.799
+     - 3.860
+     - 0.763
    * - Samples
      - lane 2
      - lane 3
      - 119
-     - 4.044
-     - 0.757
+     - 4.115
+     - 0.739
    * - Energies
      - lane 0
      - lane 1
      - 144
-     - 2.930
-     - 0.913
+     - 2.606
+     - 0.884
    * - Energies
      - lane 1
      - lane 2
      - 144
-     - 3.009
-     - 0.797
+     - 2.773
+     - 0.763
    * - Energies
      - lane 2
      - lane 3
      - 144
-     - 3.068
-     - 0.758
+     - 3.026
+     - 0.739
    * - Energies
      - lane 3
      - ``u_framer``
-     - 78
-     - 0.834
-     - 0.222
+     - 81
+     - 1.566
+     - 0.279
    * - Energies
      - lane 3
      - ``u_readout``
-     - 62
-     - 0.073
+     - 96
+     - 0.602
+     - 0.692
+   * - Coefficient request
+     - ``u_coef_ctrl``
+     - lane 3
+     - 78
+     - 4.950
+     - 0.401
+   * - Coefficient request
+     - lane 3
+     - lane 2
+     - 78
+     - 2.825
      - 0.898
    * - Coefficient request
-     - ``u_coef_ctrl``
-     - lane 3
-     - 78
-     - 4.939
-     - 0.468
-   * - Coefficient request
-     - lane 3
-     - lane 2
-     - 78
-     - 3.186
-     - 0.922
-   * - Coefficient request
      - lane 2
      - lane 1
      - 78
-     - 3.237
-     - 0.875
+     - 2.973
+     - 0.829
    * - Coefficient request
      - lane 1
      - lane 0
      - 78
-     - 3.364
-     - 0.776
+     - 3.217
+     - 0.734
    * - Coefficient response
      - lane 0
      - lane 1
      - 65
-     - 3.974
-     - 1.039
+     - 3.846
+     - 1.021
    * - Coefficient response
      - lane 1
      - lane 2
      - 65
-     - 4.057
-     - 0.921
+     - 4.004
+     - 0.897
    * - Coefficient response
      - lane 2
      - lane 3
      - 65
-     - 4.112
-     - 0.878
+     - 4.266
+     - 0.873
    * - Coefficient response
      - lane 3
      - ``u_coef_ctrl``
      - 65
-     - 4.474
-     - 0.529
+     - 4.158
+     - 0.556
    * - Coefficient response
      - lane 3
      - ``u_regs``
      - 3
-     - 4.537
-     - 0.584
+     - 4.724
+     - 0.616
    * - Scan
      - ``u_capture``
      - lane 0
      - 7
-     - 37.069
-     - 0.607
+     - 36.846
+     - 0.593
    * - Scan
      - lane 0
      - lane 1
+     - 7
+     - 35.854
+     - 0.929
+   * - Scan
+     - lane 1
+     - lane 2
      - 7
      - 36.017
-     - 0.947
-   * - Scan
-     - lane 1
-     - lane 2
-     - 7
-     - 36.101
-     - 0.830
+     - 0.804
    * - Scan
      - lane 2
      - lane 3
      - 7
-     - 36.155
-     - 0.788
+     - 36.275
+     - 0.784
    * - Scan
      - lane 3
-     - ``u_capture``
+     - ``u_clk_reset_sync``
      - 1
-     - 36.703
-     - 0.741
+     - 37.156
+     - 0.575
    * - Scan
      - lane 3
      - ``u_coef_ctrl``
-     - 1
-     - 37.727
-     - 0.590
+     - 2
+     - 37.411
+     - 0.539
    * - Scan
      - lane 3
      - ``u_framer``
-     - 3
-     - 37.007
-     - 0.217
+     - 1
+     - 36.034
+     - 0.913
    * - Scan
      - lane 3
      - ``u_latency_buffer``
      - 1
-     - 37.559
-     - 0.352
+     - 36.571
+     - 0.685
    * - Scan
      - lane 3
      - ``u_readout``
-     - 1
-     - 37.061
-     - 0.560
+     - 2
+     - 36.625
+     - 0.620
 
 Findings
 --------
 
-* Every segment of every bus meets setup and hold. The hops between lanes
-  keep 2.9 ns or more of setup and 0.75 ns or more of hold at the fast
-  corner.
-* The tightest segment is lane 3's ``energy_strobe_out`` into the readout,
-  +0.073 ns: the readout decodes the strobe in the same cycle. In ``flat-1``
-  it missed by 2.2 ns on nets that the global router had detoured under the
-  lanes; the south strips are now blocked for signal routing.
-* Lane 3 to the framer, which missed hold by 0.96 ns in ``flat-1``, now
-  meets it with 0.222 ns: the top's tree is balanced to the lanes' insertion.
-* In ``shift``, three chains leave lane 2 for ``u_capture`` in the west strip
-  and return to lane 3, and the chains end in the east region. Slack is not at
-  risk at 40 ns.
-* The run's worst setup, -1.653 ns at the slow corner, lies inside the top's
-  readout (flag logic), not on a bus segment.
+* Every segment of every bus meets setup and hold on sign-off's RC. The
+  tightest data segment is lane 3's energies into the readout, +0.602 ns of
+  setup, and the tightest hold at the fast corner is lane 3's energies into
+  the framer, +0.279 ns.
+* Lane 3's ``energy_strobe_out`` into the readout, which missed by 0.182 ns
+  on sign-off's RC in ``flat-3`` (``top-route-4``), now drives a final mux
+  only: the readout's entry matches and accept check are worked out for both
+  values of the crossing end and selected last.
+* The top's registers and the four lanes' registers arrive within 0.35 ns of
+  each other at the slow corner (means 3.50 to 3.83 ns), since the top is
+  balanced to the lanes' mean register arrival.
+* In ``shift`` every chain runs west to east (the floorplan check fails on a
+  step back west of more than half a lane pitch). Slack is not at risk at
+  40 ns.
 
 Open points
 -----------
 
-* The top of ``top-route-4`` is not signed off (setup inside the readout),
-  so these figures will move with its closure.
-* ``u_latency_buffer.u_enable_sync.stage1`` is reported unconstrained in
-  ``func``. Its D input comes from the ``rst_n`` pin, which has a maximum
-  delay but no input delay in the top constraints.
+* The figures rest on the lanes of ``lane-route-4`` and the top of
+  ``top-route-7``; a rebuild of either moves them.

@@ -176,8 +176,8 @@ added the cases C1 to C10. Each row names the run or check that decided it.
        accept check selected last by the late crossing end. Every port of
        ``vattern_top`` is unchanged in every cycle.
      - ``make readout-equivalence`` (k-induction, frozen against new),
-       ``readout-equivalence-bad``; ``strobes`` (mutant 107); run
-       ``top-route-5``
+       ``readout-equivalence-bad``; ``strobes`` (mutant 107); runs
+       ``top-route-5`` and ``top-route-7`` (sign-off setup +0.121 ns)
    * - C2
      - The flow extracted with a tenth of the technology LEF's cut resistance
        and read one nominal SPEF into both corners, while sign-off scales
@@ -196,15 +196,15 @@ added the cases C1 to C10. Each row names the run or check that decided it.
      - ``scan_en`` is kept from the resizer through global placement and
        gets a placed two-level tree after it; the top is placed
        timing-driven.
-     - Run ``top-route-5`` (placed slack -0.330 to +0.228 ns on the frozen
-       RTL, sign-off RC)
+     - Runs ``top-route-5`` (placed slack -0.330 to +0.228 ns on the frozen
+       RTL, sign-off RC) and ``top-route-7``
    * - C4
      - Repair strung ``sg13g2_buf_1`` trees into 0.1 to 0.2 pF routed loads
        (20 slew and 3 load misses at sign-off).
      - moderate
      - Repair keeps 20% slew and load margins at every stage of the top; the
        ECO's design repair times on sign-off RC.
-     - Run ``top-route-5``, sign-off ``electrical``
+     - Run ``top-route-7``, sign-off ``electrical`` (19 of 19 items)
    * - C5
      - Nets that the ECO rerouted broke the antenna rule (11 nets); the lane
        abstract carries no antenna figures.
@@ -212,7 +212,8 @@ added the cases C1 to C10. Each row names the run or check that decided it.
      - Diodes beside the lanes' inputs and the gates that they drive before
        global route (kept); the ECO's detailed route has an antenna round in
        which the repaired nets get new global routes first.
-     - Run ``top-route-5``, sign-off ``antenna``
+     - Run ``top-route-7`` (9 nets repaired in the ECO's antenna round),
+       sign-off ``antenna``; the stricter deck's findings stay open (README)
    * - C6
      - Hold repair padded setup-critical readout paths, because gated entry
        clocks came after the free flag registers (1,551 delay cells in one
@@ -221,7 +222,9 @@ added the cases C1 to C10. Each row names the run or check that decided it.
      - The tree is balanced again on the global routes, so gated and free
        registers arrive together, and hold is repaired with clock
        reconvergence pessimism removed.
-     - Run ``top-route-5`` (delay cells before and after in its record)
+     - Runs ``top-route-5`` and ``top-route-7``: hold +0.048 ns at sign-off;
+       843 delay cells against 619, most of them on scan inputs and none on
+       a path that misses setup
    * - C7
      - Scan chains were dealt to bands by height before cells left over a
        lane were lifted into the north band, so chains with low lane pins
@@ -249,7 +252,8 @@ added the cases C1 to C10. Each row names the run or check that decided it.
        stand every 500 um. Insertion and skew are measured at each level by
        ``scripts/clock_insertion.tcl``. A trunk on the upper metals was not
        tried.
-     - ``make lane-clock-insertion top-clock-insertion``, run ``top-route-5``
+     - ``make lane-clock-insertion top-clock-insertion``, runs
+       ``top-route-7`` (3.29 to 3.84 ns) and ``flat-6``
    * - C10
      - The two pending rows on the locked cell counts misread the limit, which
        is the ceiling of the size check (synthesized cells at most 1.5 times

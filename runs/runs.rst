@@ -208,3 +208,39 @@ tree, so it is left out of placement rows. Area is the die.
      - n/a
      - n/a
      - n/a
+   * - ``top-route-6``
+     - top
+     - GDS; sign-off FAIL on the outline goal only (5,851,967 um2)
+     - +0.201 (routed, extracted, project's report)
+     - 0
+     - +0.059 fast
+     - 0
+     - 0 (sign-off ``drc``)
+     - 5.852 (4184.16 x 1398.60 um)
+   * - ``flat-5``
+     - both, flat
+     - extracted timing of ``top-route-6`` with ``lane-route-4``
+     - +0.201 (flat)
+     - 0
+     - +0.059 fast (flat)
+     - n/a
+     - n/a
+     - n/a
+   * - ``top-route-7``
+     - top
+     - GDS; SIGNOFF PASS
+     - +0.121 (sign-off)
+     - 0
+     - +0.048 fast (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 5.850 (4182.72 x 1398.60 um)
+   * - ``flat-6``
+     - both, flat
+     - extracted timing of ``top-route-7`` with ``lane-route-4``; FLAT PASS
+     - +0.157 (flat)
+     - 0
+     - +0.048 fast (flat)
+     - n/a
+     - n/a
+     - n/a
