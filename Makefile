@@ -422,7 +422,7 @@ final-checks: top-final
 	$(MAKE) -j1 flat-timing
 	$(MAKE) -j1 top-only-gds
 
-signoff: lane-signoff top-signoff final-checks lane-handoff
+signoff: lane-signoff top-signoff final-checks handoff
 
 # FUNCTION
 FUNCTION_THREADS := 8

@@ -131,3 +131,11 @@ the placed top with 0 mismatches.
 Delay cells: 843 in the final database (``top-route-4``: 619); 282 of them
 feed scan inputs, 192 functional ``D`` pins, the rest the inputs of other
 delay cells and gates on the same hold paths.
+
+The stricter antenna deck of ``signoff help closing`` on this run's
+assembled GDS (once, 11 minutes, one thread) lists six gates over a ratio of
+200 without a diode that joins below the metal in question: 242.9 in lane 0
+(Metal2, 397.3, 250.9 um), 241.0 in the east region (3623.1, 393.2 um), and
+218.4, 209.6, 206.7 and 200.6. The first two exceed the 220 that the help lets
+stand. The lane pin diodes join these nets only through a higher metal. They
+are not repaired, and the item stands in ``signoff/pending``.

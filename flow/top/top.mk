@@ -168,13 +168,91 @@ top-stage-picture:
 	PICTURE_DB=$(CURDIR)/$(TOP_RESULTS)/$(TOP_TIMING_STAGE).odb PICTURE_PNG=$(CURDIR)/$(TOP_WORK)/vattern_top_$(TOP_TIMING_STAGE).png \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/picture.tcl
 
-# LANE HAND-OFF
-# The routed lane's abstract, Liberty per corner, netlist and parasitics.
-LANE_HANDOFF := build/handoff/vattern_lane
-.PHONY: lane-handoff
+# HAND-OFF
+# Every hand-off file is listed as its path in build/handoff and the results
+# that it comes from, so that the copies, the input check and the manifest
+# read one list.
+HANDOFF := build/handoff
+LANE_HANDOFF := $(HANDOFF)/vattern_lane
+TOP_HANDOFF := $(HANDOFF)/vattern_top
+HANDOFF_MANIFEST := $(HANDOFF)/MANIFEST.txt
+HANDOFF_CORNERS := slow typ fast
+comma := ,
+
+LANE_HANDOFF_COPIES = vattern_lane/vattern_lane.gds=$(LANE_RESULTS)/6_final.gds \
+    vattern_lane/vattern_lane.lef=$(TOP_BACKEND_VIEWS)/vattern_lane.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),vattern_lane/vattern_lane_$(corner).lib=$(TOP_BACKEND_VIEWS)/vattern_lane_$(corner).lib) \
+    vattern_lane/vattern_lane.v=$(LANE_RESULTS)/6_final.v \
+    $(foreach corner,$(HANDOFF_CORNERS),vattern_lane/vattern_lane_$(corner).spef=$(basename $(LANE_RC_SPEF))_$(corner).spef) \
+    $(foreach sdc,vattern_lane_func.sdc vattern_lane_shift.sdc vattern_lane_common.sdc,vattern_lane/$(sdc)=constraints/$(sdc))
+
+TOP_HANDOFF_COPIES = vattern_top/vattern_top.gds=$(TOP_RESULTS)/6_final.gds \
+    vattern_top/vattern_top_only.gds=$(TOP_ONLY_GDS) \
+    vattern_top/vattern_top.v=$(TOP_RESULTS)/6_final.v \
+    $(foreach sdc,vattern_top_func.sdc vattern_top_shift.sdc,vattern_top/$(sdc)=constraints/$(sdc))
+TOP_HANDOFF_VIEWS = vattern_top/vattern_top.lef=$(TOP_RESULTS)/6_final.odb \
+    $(foreach corner,$(HANDOFF_CORNERS),vattern_top/vattern_top_$(corner).lib=$(TOP_RESULTS)/6_final.odb$(comma)$(TOP_RC_SPEF)$(comma)$(TOP_BACKEND_VIEWS)/vattern_lane_$(corner).lib)
+# The views' sessions write the scaled copies beside the top's SPEF.
+TOP_HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),vattern_top/vattern_top_$(corner).spef=$(basename $(TOP_RC_SPEF))_$(corner).spef)
+
+handoff_sources = $(subst $(comma), ,$(foreach entry,$(1),$(word 2,$(subst =, ,$(entry)))))
+require_files = @for file in $(sort $(1)); do test -f $$file || { echo "Missing hand-off input $$file"; exit 1; }; done
+copy_entries = for entry in $(1); do cp $${entry\#*=} $(HANDOFF)/$${entry%%=*} || exit 1; done
+
+.PHONY: lane-handoff top-handoff handoff lane-handoff-files top-handoff-files handoff-files handoff-manifest
 lane-handoff: top-backend-views
+	$(MAKE) lane-handoff-files
+
+top-handoff: top-final top-rc-spef top-only-gds top-backend-views
+	$(MAKE) top-handoff-files
+
+handoff: lane-handoff top-handoff
+	$(MAKE) handoff-manifest
+
+# The same files from results that are already built, with no flow stage run
+handoff-files: lane-handoff-files top-handoff-files
+	$(MAKE) handoff-manifest
+
+lane-handoff-files:
+	rm -rf $(LANE_HANDOFF) $(HANDOFF_MANIFEST)
+	$(call require_files,$(call handoff_sources,$(LANE_HANDOFF_COPIES)))
 	mkdir -p $(LANE_HANDOFF)
-	cp $(TOP_BACKEND_VIEWS)/vattern_lane.lef $(TOP_BACKEND_VIEWS)/vattern_lane_*.lib $(LANE_HANDOFF)/
-	cp $(LANE_RESULTS)/6_final.v $(LANE_HANDOFF)/vattern_lane.v
-	cp $(LANE_RESULTS)/6_final.spef $(LANE_HANDOFF)/vattern_lane.spef
-	cp $(LANE_RESULTS)/6_final.gds $(LANE_HANDOFF)/vattern_lane.gds
+	$(call copy_entries,$(LANE_HANDOFF_COPIES))
+
+# Each corner's Liberty is written in a session of its own, and the abstract
+# with the slow one.
+top-handoff-files:
+	rm -rf $(TOP_HANDOFF) $(HANDOFF_MANIFEST)
+	$(call require_files,$(call handoff_sources,$(TOP_HANDOFF_COPIES) $(TOP_HANDOFF_VIEWS)))
+	mkdir -p $(TOP_HANDOFF)
+	for corner in $(HANDOFF_CORNERS); do \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(TOP_HANDOFF) TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_SPEF=$(TOP_RC_SPEF) \
+	    LANE_VIEWS=$(TOP_BACKEND_VIEWS) openroad -exit -no_init -threads 1 -log $(TOP_WORK)/top_views_$$corner.log \
+	    flow/top/top_views.tcl || exit 1; done
+	$(call copy_entries,$(TOP_HANDOFF_COPIES) $(TOP_HANDOFF_SPEFS))
+
+# MANIFEST
+# Every file in build/handoff must be listed, so the count is compared with
+# the folder before the manifest is moved into place.
+HANDOFF_ENTRIES = $(LANE_HANDOFF_COPIES) $(TOP_HANDOFF_VIEWS) $(TOP_HANDOFF_COPIES) $(TOP_HANDOFF_SPEFS)
+handoff-manifest:
+	rm -f $(HANDOFF_MANIFEST)
+	@commit=$$(git rev-parse --short HEAD) || exit 1; \
+	{ echo "Vattern-DSP hand-off from commit $$commit"; \
+	  if [ -n "$$(git --no-optional-locks status --porcelain)" ]; then echo "The working tree had uncommitted changes."; fi; \
+	  echo "The SDC files source /opt/signoff/sdc.tcl, which defines at_mean_arrival."; \
+	  echo; \
+	  printf '%-36s %10s  %-64s  %s\n' file bytes sha256 "built from"; \
+	  for entry in $(HANDOFF_ENTRIES); do \
+	      file=$(HANDOFF)/$${entry%%=*}; \
+	      test -f $$file || { echo "Missing hand-off file $$file" >&2; exit 1; }; \
+	      printf '%-36s %10s  %-64s  %s\n' $${entry%%=*} $$(stat -c %s $$file) $$(sha256sum $$file | cut -c1-64) \
+	          "$$(echo $${entry#*=} | tr , ' ')"; \
+	  done; } > $(HANDOFF_MANIFEST).part
+	@found=$$(find $(HANDOFF) -type f ! -name 'MANIFEST.txt*' | wc -l); \
+	if [ $$found -ne $(words $(HANDOFF_ENTRIES)) ]; then \
+	    echo "$(HANDOFF) holds $$found files, the manifest lists $(words $(HANDOFF_ENTRIES))"; \
+	    rm -f $(HANDOFF_MANIFEST).part; exit 1; \
+	fi
+	mv $(HANDOFF_MANIFEST).part $(HANDOFF_MANIFEST)
+	cat $(HANDOFF_MANIFEST)

@@ -22,7 +22,8 @@ Both levels are signed off: `signoff run` gives SIGNOFF PASS on the lane
 (`lane-route-4`, run again this session with the outline goal) and on the top
 (`top-route-7`, commit of this record), and flat timing of both levels meets
 setup and hold at both corners in both modes with every bus segment
-(`flat-6`). `signoff/pending` is empty. Release 1.0 (a `make signoff` from a
+(`flat-6`). `signoff/pending` holds one row of the project's own, the
+stricter antenna deck's findings (below). Release 1.0 (a `make signoff` from a
 clean checkout, then `signoff run --release`) has not been run.
 
 | Target (requirements) | Measured | Run |
@@ -79,13 +80,16 @@ Closed:
 
 Open:
 
-- Release 1.0 and the hand-off of the top's views (`make handoff`) are not
-  done.
-- The stricter antenna deck of `signoff help closing`, run once on the
-  assembled GDS of `top-route-5`, shows one gate in lane 0 at a ratio of
-  242.9 and four between 200 and 220 (the help lets 220 stand); the lane pin
-  diodes join those nets only through a higher metal. Not repaired, and not
-  run on `top-route-7`.
+- Release 1.0 (a `make signoff` from a clean checkout, then `signoff run
+  --release`) is not done. `make handoff` builds the hand-off views; they
+  were built from `top-route-7` and `lane-route-4` by its no-stage variant
+  (`make handoff-files`), not by a full `make handoff`.
+- The stricter antenna deck of `signoff help closing` on the assembled GDS
+  of `top-route-7` shows six gates over a ratio of 200 without a diode that
+  joins below the metal in question: 242.9 in lane 0 and 241.0 in the east
+  region, over the 220 that the help lets stand, and four between 200 and
+  220. The lane pin diodes join those nets only through a higher metal. Not
+  repaired; listed in `signoff/pending` as a project row.
 - The channel latency is measured on the RTL only, not yet on the routed
   netlists.
 - Known weaknesses: lane mutant survivors 6, 26 and 99 and top mutant 108
@@ -118,9 +122,18 @@ It rebuilds both levels to GDS from the committed files, runs `signoff run`
 on the lane and then on the top (whose `levels` check needs the lane's
 passing run), and the own checks on the final layouts: scan shift, reset
 simulation, channel latency, TopMetal2 spacing, utilization and flat timing
-with the bus segments. The lane's hand-off views (LEF, Liberty per corner,
-netlist, SPEF, GDS) are copied to `build/handoff/vattern_lane/`
-(`make lane-handoff`).
+with the bus segments.
+
+The views for chip integration are built from the routed results of both
+levels into `build/handoff/` by `make handoff`. Each level's folder holds its
+GDS, abstract LEF, Liberty models at the slow, typical and fast corners,
+netlist, SPEF per corner and the SDC of both modes. The top's folder has two
+GDS files: the assembled block with the lanes' layout (`vattern_top.gds`) and
+the top alone with its lane cells empty (`vattern_top_only.gds`). The top's
+Liberty models time the lanes through their own views. `MANIFEST.txt` gives
+the size, sha256 and source of every file and the commit they were built
+from. `make handoff-files` builds the same folder from existing results
+without running a flow stage.
 
 Every corner is timed on the RC that sign-off uses there: the technology
 LEF's cut resistances and the kit's extraction with capacitance x1.12 at the
