@@ -107,12 +107,12 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, the four-state reset simulation, the readout's equivalence proof
 against its frozen version (`make readout-equivalence`), the scan shift
-simulation, the lane
-and top flows through placement with their checks (unconstrained endpoints,
+simulation, the lane and top flows through placement with their checks
+(unconstrained endpoints,
 unmatched constraints, legal macros, connected supplies, floorplan and scan
 targets, SRAM pin registers, utilization, the TopMetal2 grid), each own check
 once on a bad input, and `signoff run --early` on both placed levels. It takes
-about 10 minutes on 14 threads.
+about 12 minutes on 14 threads.
 
 The sign-off of the whole design, which takes a few hours:
 
@@ -148,8 +148,9 @@ The top's back end ends with a scripted ECO on the routed database
 their own, the clock balanced on them, setup repaired by sizing, useful skew
 at failing registers, hold repair with clock reconvergence pessimism removed
 as sign-off removes it, incremental global and detailed routing, and an
-antenna round in which the repaired nets get global routes of their own. `make top-only-gds` writes the top's own GDS, with the lane cells
-left empty, beside the assembled one.
+antenna round in which the repaired nets get global routes of their own.
+`make top-only-gds` writes the top's own GDS, with the lane cells left
+empty, beside the assembled one.
 
 Other targets: `make lane-final`, `make top-final`, `make top-timing`,
 `make flat-timing`, `make bus-segments`, `make latency-report`,
