@@ -223,8 +223,8 @@ added the cases C1 to C10. Each row names the run or check that decided it.
        registers arrive together, and hold is repaired with clock
        reconvergence pessimism removed.
      - Runs ``top-route-5`` and ``top-route-7``: hold +0.048 ns at sign-off;
-       843 delay cells against 619, most of them on scan inputs and none on
-       a path that misses setup
+       843 delay cells against 619 (282 on scan inputs, 192 on functional
+       ``D`` pins), none on a path that misses setup
    * - C7
      - Scan chains were dealt to bands by height before cells left over a
        lane were lifted into the north band, so chains with low lane pins

@@ -142,10 +142,10 @@ Against ``top-route-4``:
      - 3.7
      - 3.9
 
-The delay cells rose. Of those at the end of a chain, most feed scan inputs
-(``SCD``), which the flow's hold repair sees because its constraints leave
-``scan_en`` free; 27 chains end on functional ``D`` pins (20 on the SRAM
-write data). None lies on a path that misses setup.
+The delay cells rose. Many feed scan inputs (``SCD``), which the flow's
+hold repair sees because its constraints leave ``scan_en`` free; the count
+by end pin was not taken in full for this run. None lies on a path that
+misses setup.
 
 Not done in this run: a trunk on the upper metals to bring the insertion
 near 3 ns; the stricter antenna deck on the assembled GDS.
