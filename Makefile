@@ -405,13 +405,15 @@ flat-timing-unconstrained-bad:
 # Rebuilds both levels to GDS from the committed files, runs the sign-off
 # command on each level and the project's own checks on the final layouts.
 # It takes hours; make -k signoff runs every part even after a miss.
+# SIGNOFF_ARGS=--record writes the figures of the run to runs/signoff.csv.
 SIGNOFF_THREADS := 8
+SIGNOFF_ARGS ?=
 .PHONY: signoff lane-signoff top-signoff final-checks
 lane-signoff: lane-final
-	signoff run signoff/vattern_lane.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/vattern_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 top-signoff: top-final top-backend-views lane-signoff
-	signoff run signoff/vattern_top.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/vattern_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 final-checks: top-final
 	$(MAKE) -j1 lane-scan-sim top-scan-sim reset-xcheck latency-report
