@@ -85,9 +85,12 @@ LANE_BACKEND_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/lane/ba
 LANE_CTS_INPUTS := $(LANE_STAMPS)/place flow/lane/backend.mk flow/common/post_cts.tcl
 LANE_GLOBAL_ROUTE_INPUTS := $(LANE_STAMPS)/cts flow/lane/pre_global_route.tcl
 LANE_ROUTE_INPUTS := $(LANE_STAMPS)/global_route
-LANE_FINAL_INPUTS := $(LANE_STAMPS)/route
+LANE_ANTENNA_INPUTS := $(LANE_STAMPS)/route flow/lane/antenna_eco.tcl flow/lane/antenna_pins.txt \
+    flow/common/antenna_diodes.tcl flow/common/fastroute.tcl
+LANE_FINAL_INPUTS := $(LANE_STAMPS)/antenna
+LANE_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
-.PHONY: lane-cts lane-global-route lane-route lane-final
+.PHONY: lane-cts lane-global-route lane-route lane-antenna lane-final
 lane-cts: lane-place
 	$(call run_stage,$(LANE_STAMPS)/cts,$(LANE_CTS_INPUTS),$(THREADS),$(LANE_RESULTS)/4_cts.odb,\
 	    $(LANE_BACKEND_FLOW) clean_cts && $(LANE_BACKEND_FLOW) do-cts)
@@ -97,10 +100,20 @@ lane-global-route: lane-cts
 	    $(LANE_BACKEND_FLOW) clean_route && $(LANE_BACKEND_FLOW) do-5_1_grt)
 
 lane-route: lane-global-route
-	$(call run_stage,$(LANE_STAMPS)/route,$(LANE_ROUTE_INPUTS),$(THREADS),$(LANE_RESULTS)/5_route.odb,\
-	    $(LANE_BACKEND_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call run_stage,$(LANE_STAMPS)/route,$(LANE_ROUTE_INPUTS),$(THREADS),$(LANE_RESULTS)/5_route_pre_antenna.odb,\
+	    $(LANE_BACKEND_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	    cp $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route_pre_antenna.odb)
 
-lane-final: lane-route
+# Diodes beside the SRAM pins that the stricter antenna deck flagged
+# (flow/lane/antenna_eco.tcl); the final stage reads the result.
+lane-antenna: lane-route
+	$(call run_stage,$(LANE_STAMPS)/antenna,$(LANE_ANTENNA_INPUTS),$(THREADS),$(LANE_RESULTS)/5_route_antenna.odb,\
+	    ANTENNA_IN=$(LANE_RESULTS)/5_route_pre_antenna.odb ANTENNA_OUT=$(LANE_RESULTS)/5_route_antenna.odb \
+	    ANTENNA_PINS=flow/lane/antenna_pins.txt FILL_CELLS="$(LANE_FILL_CELLS)" \
+	    openroad -exit -no_init -threads $(THREADS) -log $(LANE_WORK)/antenna_eco.log flow/lane/antenna_eco.tcl && \
+	    cp $(LANE_RESULTS)/5_route_antenna.odb $(LANE_RESULTS)/5_route.odb)
+
+lane-final: lane-antenna
 	$(call run_stage,$(LANE_STAMPS)/final,$(LANE_FINAL_INPUTS),$(THREADS),$(LANE_RESULTS)/6_final.gds,\
 	    $(LANE_BACKEND_FLOW) do-finish && $(LANE_BACKEND_FLOW) do-gds)
 
@@ -295,6 +308,47 @@ latency-report-bad: latency-report
 	fi
 	@echo "latency_report failed on the late channel, as it must"
 
+# STRICTER ANTENNA DECK
+# The kit's antenna deck with diffusion counted only where it joins below the
+# metal judged (scripts/antenna_strict.sh); fails on a gate shape over 220.
+ANTENNA_STRICT_WORK := build/antenna_strict
+.PHONY: antenna-strict-lane antenna-strict-top antenna-strict-bad
+antenna-strict-lane: lane-final
+	scripts/antenna_strict.sh $(LANE_RESULTS)/6_final.gds vattern_lane $(ANTENNA_STRICT_WORK)/lane
+
+antenna-strict-top: top-final
+	scripts/antenna_strict.sh $(TOP_RESULTS)/6_final.gds vattern_top $(ANTENNA_STRICT_WORK)/top
+
+# The report reader must fail on a report with one gate shape at 230.5.
+antenna-strict-bad:
+	mkdir -p $(ANTENNA_STRICT_WORK)
+	printf '%s\n' '<?xml version="1.0" encoding="utf-8"?>' '<report-database><items><item>' \
+	    "<category>'Ant.b_Metal2'</category><cell>vattern_lane</cell><values>" \
+	    '<value>polygon: (1,1;1,2;2,2;2,1)</value><value>[#m2_ratio] float: 230.5</value>' \
+	    '</values></item></items></report-database>' > $(ANTENNA_STRICT_WORK)/bad.lyrdb
+	@if scripts/antenna_strict.sh --report $(ANTENNA_STRICT_WORK)/bad.lyrdb > $(ANTENNA_STRICT_WORK)/bad.log 2>&1; then \
+	    echo "antenna_strict passed a gate shape at 230.5"; exit 1; \
+	fi
+	@grep -q '1 gate shapes over 220' $(ANTENNA_STRICT_WORK)/bad.log || { cat $(ANTENNA_STRICT_WORK)/bad.log; exit 1; }
+	@echo "antenna_strict failed on the gate shape at 230.5, as it must"
+
+# The workload run on the routed netlists: the top's, with the lane's netlist
+# under each of the four lane instances.
+.PHONY: latency-gate latency-gate-bad
+latency-gate: top-final lane-final
+	scripts/latency_report.sh --gate $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v
+
+# The run must refuse a top netlist in which one lane instance is not the lane.
+latency-gate-bad: top-final lane-final
+	mkdir -p $(OWN_CHECK_WORK)
+	sed '0,/^ *vattern_lane u_lane2 /s//  vattern_lane_copy u_lane2 /' $(TOP_RESULTS)/6_final.v > $(OWN_CHECK_WORK)/latency_gate_bad.v
+	@if scripts/latency_report.sh --gate $(OWN_CHECK_WORK)/latency_gate_bad.v $(LANE_RESULTS)/6_final.v \
+	    > $(OWN_CHECK_WORK)/latency_gate_bad.log 2>&1; then \
+	    echo "latency_report passed a top netlist with three lane instances"; exit 1; \
+	fi
+	@grep -q '3 lane instances' $(OWN_CHECK_WORK)/latency_gate_bad.log || { cat $(OWN_CHECK_WORK)/latency_gate_bad.log; exit 1; }
+	@echo "latency_report refused the top netlist with three lane instances, as it must"
+
 # SCAN ORDER
 # The check must fail when the west strip segment of chain 0 follows u_lane2
 # in its copy of the placed database.
@@ -416,13 +470,14 @@ top-signoff: top-final top-backend-views lane-signoff
 	signoff run signoff/vattern_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 final-checks: top-final
-	$(MAKE) -j1 lane-scan-sim top-scan-sim reset-xcheck latency-report
+	$(MAKE) -j1 lane-scan-sim top-scan-sim reset-xcheck latency-report latency-gate latency-gate-bad
 	$(MAKE) -j1 tm2-spacing-lane tm2-spacing-top
 	$(MAKE) -j1 lane-utilization top-utilization UTIL_STAGE=6_final
 	$(MAKE) -j1 lane-rc-spef top-rc-spef
 	$(MAKE) -j1 lane-clock-insertion top-clock-insertion clock-insertion-bad
 	$(MAKE) -j1 flat-timing
 	$(MAKE) -j1 top-only-gds
+	$(MAKE) -j1 antenna-strict-bad antenna-strict-lane antenna-strict-top
 
 signoff: lane-signoff top-signoff final-checks handoff
 
@@ -451,7 +506,7 @@ ci-flow:
 	$(MAKE) -j1 lane-check-floorplan-bad lane-check-sram-pins check-sram-pins-bad
 	$(MAKE) -j1 top-check-floorplan top-check-floorplan-bad top-check-sram-pins top-early
 	$(MAKE) -j1 lane-scan-sim scan-sim-bad top-scan-sim
-	$(MAKE) -j1 lane-utilization top-utilization utilization-bad tm2-spacing-grid tm2-spacing-bad
+	$(MAKE) -j1 lane-utilization top-utilization utilization-bad tm2-spacing-grid tm2-spacing-bad antenna-strict-bad
 
 ci:
 	$(MAKE) -j2 ci-function ci-flow

@@ -86,6 +86,46 @@ multiple of three, so word ``j`` leaves in the phase in which its channels were
 captured. The limit is 27 cycles. Stages added later for long paths must come
 in threes.
 
+Measured latency. The bench's ``workload`` run measures each channel from the
+cycle in which its sample enters the west input register to the cycle in
+which its energy leaves the east output register, over every crossing of the
+run (``scripts/latency_report.sh``, which fails on a channel that differs
+from the others or takes more than 27 cycles). It was run on the RTL and on
+the routed netlists: the top's netlist with the lane's routed netlist under
+each of the four lane instances, simulated without cell delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channels
+     - Lane
+     - RTL
+     - Routed netlists
+   * - 0, 1, 2
+     - 0
+     - 18
+     - 18
+   * - 3, 4, 5
+     - 1
+     - 18
+     - 18
+   * - 6, 7, 8
+     - 2
+     - 18
+     - 18
+   * - 9, 10, 11
+     - 3
+     - 18
+     - 18
+
+Every channel took the same number of cycles at every energy measured: an
+energy is measured where it equals the expected energy of exactly one of the
+last twelve crossings, 984 energies on channel 11 and 3,632 to 3,635 on each
+of the others. The RTL figures come
+from ``make latency-report``; the routed figures from ``make latency-gate``
+on the netlists of runs ``top-route-7`` and ``lane-route-4`` (run
+``latency-gate-1``).
+
 Input capture and crossing alignment
 ------------------------------------
 

@@ -5,7 +5,7 @@
 # touched destroyed, incremental global and detailed routing, fillers back.
 #
 # Environment: ECO_IN (routed database with fillers), ECO_SPEF (its
-# parasitics), ECO_OUT, TOP_SDC,
+# parasitics), ECO_OUT, ANTENNA_PINS, TOP_SDC,
 # TOP_FUNC_SDC, TOP_LANE_VIEWS, FILL_CELLS, HOLD_MARGIN, SETUP_MARGIN.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -177,6 +177,14 @@ report_slack "skewed"
 # endpoints asked for 1,551 delay cells, and the detailed route had 1,430
 # faults left after ten iterations.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -match_cell_footprint -verbose
+
+# LISTED ANTENNA DIODES
+# Beside the SRAM pins of flow/top/antenna_pins.txt, which the stricter
+# antenna deck flagged (flow/common/antenna_diodes.tcl). Their nets lose their
+# wires with the other touched nets below.
+source [file join [file dirname [info script]] .. common antenna_diodes.tcl]
+place_listed_diodes $::env(ANTENNA_PINS) antenna_eco
+
 move_to_band
 detailed_placement
 check_placement

@@ -114,7 +114,8 @@ top-global-route: top-cts
 
 TOP_ROUTE_INPUTS := $(TOP_STAMPS)/global_route
 TOP_ECO_INPUTS := $(TOP_STAMPS)/route flow/top/eco.tcl flow/top/move_to_band.tcl \
-    flow/top/grt_adjust.tcl flow/common/fastroute.tcl flow/top/clock_balance.tcl $(CORNER_RC_SCRIPTS)
+    flow/top/grt_adjust.tcl flow/common/fastroute.tcl flow/top/clock_balance.tcl $(CORNER_RC_SCRIPTS) \
+    flow/common/antenna_diodes.tcl flow/top/antenna_pins.txt
 TOP_FINAL_INPUTS := $(TOP_STAMPS)/eco $(LANE_STAMPS)/final
 
 .PHONY: top-route top-eco top-final
@@ -136,7 +137,7 @@ top-eco: top-route
 	    EXTRACT_DB=$(TOP_RESULTS)/5_route_pre_eco.odb EXTRACT_SPEF=$(TOP_RESULTS)/5_route_pre_eco.spef \
 	    openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_WORK)/eco_extract.log flow/common/extract_spef.tcl && \
 	    ECO_IN=$(TOP_RESULTS)/5_route_pre_eco.odb ECO_SPEF=$(TOP_RESULTS)/5_route_pre_eco.spef \
-	    ECO_OUT=$(TOP_RESULTS)/5_4_eco.odb \
+	    ECO_OUT=$(TOP_RESULTS)/5_4_eco.odb ANTENNA_PINS=flow/top/antenna_pins.txt \
 	    TOP_SDC=flow/top/vattern_top.sdc TOP_FUNC_SDC=constraints/vattern_top_func.sdc \
 	    TOP_LANE_VIEWS=$(TOP_BACKEND_VIEWS) FILL_CELLS="$(TOP_FILL_CELLS)" $(TOP_ECO_MARGINS) \
 	    openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_WORK)/eco.log flow/top/eco.tcl && \
