@@ -308,6 +308,26 @@ latency-report-bad: latency-report
 	fi
 	@echo "latency_report failed on the late channel, as it must"
 
+# BUS LAYERS
+# Routed wire of each bus of the bus plan at the top, by layer, and its nets
+# with wire over an SRAM (scripts/bus_layers.py).
+BUS_LAYERS_WORK := build/bus_layers
+.PHONY: bus-layers bus-layers-bad
+bus-layers: top-final lane-final
+	BUS_TOP_ODB=$(TOP_RESULTS)/6_final.odb BUS_LANE_ODB=$(LANE_RESULTS)/6_final.odb BUS_OUT=$(BUS_LAYERS_WORK) \
+	    openroad -python -no_init -exit scripts/bus_layers.py 2>&1 | tee $(BUS_LAYERS_WORK).log; \
+	    grep -q '^BUS LAYERS DONE' $(BUS_LAYERS_WORK).log
+
+# The report must refuse the placed top, whose buses carry no routed wire.
+bus-layers-bad: top-place lane-final
+	@if BUS_TOP_ODB=$(TOP_RESULTS)/3_place.odb BUS_LANE_ODB=$(LANE_RESULTS)/6_final.odb BUS_OUT=$(BUS_LAYERS_WORK)_bad \
+	    openroad -python -no_init -exit scripts/bus_layers.py > $(BUS_LAYERS_WORK)_bad.log 2>&1 && \
+	    grep -q '^BUS LAYERS DONE' $(BUS_LAYERS_WORK)_bad.log; then \
+	    echo "bus_layers passed the placed top"; exit 1; \
+	fi
+	@grep -q 'carry no routed wire' $(BUS_LAYERS_WORK)_bad.log || { cat $(BUS_LAYERS_WORK)_bad.log; exit 1; }
+	@echo "bus_layers refused the placed top, as it must"
+
 # STRICTER ANTENNA DECK
 # The kit's antenna deck with diffusion counted only where it joins below the
 # metal judged (scripts/antenna_strict.sh); fails on a gate shape over 220.
@@ -475,7 +495,7 @@ final-checks: top-final
 	$(MAKE) -j1 lane-utilization top-utilization UTIL_STAGE=6_final
 	$(MAKE) -j1 lane-rc-spef top-rc-spef
 	$(MAKE) -j1 lane-clock-insertion top-clock-insertion clock-insertion-bad
-	$(MAKE) -j1 flat-timing
+	$(MAKE) -j1 flat-timing bus-layers bus-layers-bad
 	$(MAKE) -j1 top-only-gds
 	$(MAKE) -j1 antenna-strict-bad antenna-strict-lane antenna-strict-top
 

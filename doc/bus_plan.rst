@@ -64,10 +64,68 @@ Layers and feedthrough positions
 --------------------------------
 
 All bus pins of the lane are on Metal3 at the west (x = 0) and east
-(x = 830 um) edges. The scan pins are on Metal5. The top routes the hops on
-Metal2 to TopMetal1 and TopMetal2 carries power only. A hop never crosses an
-SRAM strip, because the pins sit in the logic band between the northern and
-southern SRAMs.
+(x = 830 um) edges. The scan pins are on Metal5. The top routes on Metal2 to
+TopMetal1; TopMetal2 carries power only.
+
+The layers that each bus uses at the top are read from the routed database
+by ``scripts/bus_layers.py`` (``make bus-layers``), which sums each bus's
+routed wire by layer and lists every net with wire more than 2 um inside an
+SRAM's outline, the lanes' SRAMs included. Figures of run ``release-1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus (top nets)
+     - Nets
+     - Wire (um)
+     - Metal2 / Metal3 / Metal4 / Metal5 / TopMetal1
+     - Nets over an SRAM
+   * - Samples
+     - 751
+     - 49,928
+     - 36.0 / 33.6 / 23.4 / 7.0 / 0.0%
+     - 0
+   * - Energies
+     - 920
+     - 26,228
+     - 17.1 / 80.3 / 1.6 / 1.0 / 0.0%
+     - 0
+   * - Coefficient request
+     - 390
+     - 18,712
+     - 22.4 / 73.0 / 2.3 / 2.4 / 0.0%
+     - 0
+   * - Coefficient response
+     - 325
+     - 13,820
+     - 12.6 / 84.0 / 0.9 / 2.6 / 0.0%
+     - 0
+   * - Scan
+     - 37
+     - 7,827
+     - 9.2 / 23.8 / 37.9 / 27.9 / 1.3%
+     - 2
+   * - Framer to the latency SRAMs
+     - 155
+     - 80,061
+     - 17.5 / 7.3 / 25.4 / 47.4 / 2.5%
+     - 109
+   * - Readout to the east pins
+     - 66
+     - 3,027
+     - 34.3 / 57.7 / 8.0 / 0.0 / 0.0%
+     - 0
+
+No lane bus crosses an SRAM strip: their pins sit in the logic band between
+the northern and southern SRAMs. Two scan nets (chains 0 and 3, from lane 3
+to the east region) and 109 of the framer's nets into the latency SRAMs cross
+a neighbouring latency SRAM on Metal5 (10 of them partly on TopMetal1);
+Metal4 over the SRAMs is kept free for their supply pins. None of these wires
+has a repeater or register over the SRAM, since no cell can stand there; the
+script lists the cells on each such net, its drivers, loads, buffers and
+diodes (``build/bus_layers/bus_layers_over_sram.csv``).
+Their slack is in the top's sign-off (``release-1``: setup +0.154 ns over
+all paths).
 
 The lane floorplan script ``flow/lane/pins.tcl`` places west and east pins in
 pairs, so that row ``i`` holds input bit ``i`` on the west edge and output bit
@@ -117,10 +175,10 @@ of a bus and groups it by the station where it starts and ends.
 ``make bus-segments`` prints the combined table, and each session leaves
 ``bus_segments.csv`` and a text table in its report.
 
-The figures below come from run ``flat-6``: the routed top of
-``top-route-7`` with its parasitics extracted as sign-off extracts them, and
-the routed lane of ``lane-route-4`` with its parasitics read under each of the
-four instances; every corner reads its capacitance scale (x1.12 slow, x0.88
+The figures below come from the flat timing of run ``release-1`` (release
+1.0, commit ``ab8fd33``, ``make signoff`` from a clean checkout): the routed
+top with its parasitics extracted as sign-off extracts them, and the routed
+lane with its parasitics read under each of the four instances; every corner reads its capacitance scale (x1.12 slow, x0.88
 fast). Setup is at the slow corner and hold at the fast corner, ``func`` for
 the data buses and ``shift`` for scan. The table is written by
 ``scripts/bus_plan_table.py`` from the run's ``bus_segments.csv``.
@@ -138,179 +196,180 @@ the data buses and ``shift`` for scan. The table is written by
      - ``u_capture``
      - lane 0
      - 158
-     - 3.011
-     - 0.523
+     - 3.414
+     - 0.516
    * - Samples
      - lane 0
      - lane 1
      - 119
-     - 3.696
-     - 0.889
+     - 3.838
+     - 0.835
    * - Samples
      - lane 1
      - lane 2
      - 119
-     - 3.860
-     - 0.763
+     - 3.861
+     - 0.764
    * - Samples
      - lane 2
      - lane 3
      - 119
-     - 4.115
-     - 0.739
+     - 4.119
+     - 0.738
    * - Energies
      - lane 0
      - lane 1
      - 144
-     - 2.606
-     - 0.884
+     - 2.754
+     - 0.832
    * - Energies
      - lane 1
      - lane 2
      - 144
-     - 2.773
-     - 0.763
+     - 2.774
+     - 0.766
    * - Energies
      - lane 2
      - lane 3
      - 144
-     - 3.026
-     - 0.739
+     - 3.033
+     - 0.740
    * - Energies
      - lane 3
      - ``u_framer``
      - 81
-     - 1.566
-     - 0.279
+     - 2.247
+     - 0.349
    * - Energies
      - lane 3
      - ``u_readout``
      - 96
-     - 0.602
-     - 0.692
+     - 0.623
+     - 0.700
    * - Coefficient request
      - ``u_coef_ctrl``
      - lane 3
      - 78
-     - 4.950
+     - 4.939
      - 0.401
    * - Coefficient request
      - lane 3
      - lane 2
      - 78
-     - 2.825
-     - 0.898
+     - 2.823
+     - 0.901
    * - Coefficient request
      - lane 2
      - lane 1
      - 78
-     - 2.973
-     - 0.829
+     - 2.976
+     - 0.830
    * - Coefficient request
      - lane 1
      - lane 0
      - 78
-     - 3.217
-     - 0.734
+     - 3.091
+     - 0.796
    * - Coefficient response
      - lane 0
      - lane 1
      - 65
-     - 3.846
-     - 1.021
+     - 3.989
+     - 0.968
    * - Coefficient response
      - lane 1
      - lane 2
      - 65
      - 4.004
-     - 0.897
+     - 0.898
    * - Coefficient response
      - lane 2
      - lane 3
      - 65
-     - 4.266
-     - 0.873
+     - 4.269
+     - 0.872
    * - Coefficient response
      - lane 3
      - ``u_coef_ctrl``
      - 65
-     - 4.158
-     - 0.556
+     - 4.089
+     - 0.573
    * - Coefficient response
      - lane 3
      - ``u_regs``
      - 3
-     - 4.724
-     - 0.616
+     - 4.741
+     - 0.574
    * - Scan
      - ``u_capture``
      - lane 0
      - 7
-     - 36.846
-     - 0.593
+     - 36.837
+     - 0.663
    * - Scan
      - lane 0
      - lane 1
      - 7
-     - 35.854
-     - 0.929
+     - 35.997
+     - 0.876
    * - Scan
      - lane 1
      - lane 2
      - 7
      - 36.017
-     - 0.804
+     - 0.807
    * - Scan
      - lane 2
      - lane 3
      - 7
-     - 36.275
+     - 36.278
      - 0.784
    * - Scan
      - lane 3
      - ``u_clk_reset_sync``
      - 1
-     - 37.156
-     - 0.575
+     - 37.109
+     - 0.547
    * - Scan
      - lane 3
      - ``u_coef_ctrl``
      - 2
-     - 37.411
-     - 0.539
+     - 37.449
+     - 0.521
    * - Scan
      - lane 3
      - ``u_framer``
      - 1
-     - 36.034
-     - 0.913
+     - 36.540
+     - 0.691
    * - Scan
      - lane 3
      - ``u_latency_buffer``
      - 1
-     - 36.571
-     - 0.685
+     - 37.210
+     - 0.475
    * - Scan
      - lane 3
      - ``u_readout``
      - 2
-     - 36.625
-     - 0.620
+     - 36.224
+     - 0.699
 
 Findings
 --------
 
 * Every segment of every bus meets setup and hold on sign-off's RC. The
-  tightest data segment is lane 3's energies into the readout, +0.602 ns of
+  tightest data segment is lane 3's energies into the readout, +0.623 ns of
   setup, and the tightest hold at the fast corner is lane 3's energies into
-  the framer, +0.279 ns.
+  the framer, +0.349 ns (``release-1``; +0.602 and +0.279 ns in ``flat-6``).
 * Lane 3's ``energy_strobe_out`` into the readout, which missed by 0.182 ns
   on sign-off's RC in ``flat-3`` (``top-route-4``), now drives a final mux
   only: the readout's entry matches and accept check are worked out for both
   values of the crossing end and selected last.
-* The top's registers and the four lanes' registers arrive within 0.35 ns of
-  each other at the slow corner (means 3.50 to 3.83 ns), since the top is
-  balanced to the lanes' mean register arrival.
+* The top is balanced to the lanes' mean register arrival. In ``flat-6`` the
+  top's registers and the four lanes' means lay at 3.50 to 3.83 ns at the
+  slow corner; in ``release-1`` the top's registers averaged 3.711 ns alone
+  (``make top-clock-insertion``).
 * In ``shift`` every chain runs west to east (the floorplan check fails on a
   step back west of more than half a lane pitch). Slack is not at risk at
   40 ns.
@@ -318,5 +377,5 @@ Findings
 Open points
 -----------
 
-* The figures rest on the lanes of ``lane-route-4`` and the top of
-  ``top-route-7``; a rebuild of either moves them.
+* The figures rest on the layouts of ``release-1``; a rebuild of either
+  level moves them.

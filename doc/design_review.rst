@@ -154,7 +154,8 @@ Closure findings
 ----------------
 
 A reading of the routed top of ``top-route-4`` and of the flow that built it
-added the cases C1 to C10. Each row names the run or check that decided it.
+added the cases C1 to C10, and the stricter antenna deck on the signed-off
+layouts added C11. Each row names the run or check that decided it.
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +263,21 @@ added the cases C1 to C10. Each row names the run or check that decided it.
      - Rows removed; cells are reported against the requirements' estimates
        in the README.
      - ``signoff run --only lock,design``
+   * - C11
+     - The stricter antenna deck of the sign-off tool's closing notes, which
+       counts a diffusion only where it joins below the metal judged, listed
+       SRAM input gates over its limit of 220 on the routed layouts: 242.9
+       behind ``u_taps_b``'s ``A_ADDR[6]`` in the lane (all four instances)
+       and 241.0 behind latency bank 0's ``A_ADDR[6]`` in the top; the kit's
+       deck, the router's check and sign-off passed them, since each net's
+       driver joins on a higher metal.
+     - moderate
+     - A diode beside each flagged SRAM pin after routing: a lane stage
+       (``make lane-antenna``, ``flow/lane/antenna_eco.tcl``) and the top's
+       ECO, pins listed in ``flow/lane/antenna_pins.txt`` and
+       ``flow/top/antenna_pins.txt``. The deck is an own check
+       (``scripts/antenna_strict.sh``), failing on a gate shape over 220.
+     - Runs ``antenna-eco-1`` (copies of the routed runs: none over 220)
+       and ``release-1`` (none over 220, the highest 218.4), through
+       ``make antenna-strict-lane antenna-strict-top`` in ``make signoff``;
+       ``antenna-strict-bad``

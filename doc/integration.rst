@@ -14,9 +14,13 @@ pins are TopMetal2 lines across the whole block. Ports and registers are
 specified in the interface document, and the data flow and resets in the
 specification.
 
-All layout figures below are those of the routed top of run ``top-route-7``
-with the lane of run ``lane-route-4``. Positions are in um from the block's
-south-west corner.
+Release 1.0 is run ``release-1`` (commit ``ab8fd33``). Its layouts are those
+of ``top-route-7`` and ``lane-route-4`` rebuilt with six antenna diodes beside
+SRAM pins (three in the lane, three in the top) and the repairs that followed
+them; outlines, pins, floorplan and grid are unchanged. The layout figures
+below name the run that measured them, mostly ``top-route-7`` with the lane of
+``lane-route-4``; the sign-off figures of the release are in the status table
+at the end. Positions are in um from the block's south-west corner.
 
 Pins
 ----
@@ -87,13 +91,15 @@ Clocks
    * - ``clk``
      - north, middle
      - 8.316 ns in ``func``, 40 ns in ``shift``
-     - 3.505 / 1.581 ns
+     - 3.711 / 1.659 ns
    * - ``pclk``
      - north, east end
      - 40 ns, asynchronous to ``clk``
-     - 0.873 / 0.367 ns
+     - 0.875 / 0.368 ns
 
-The arrivals are sign-off's figures for ``top-route-7``. Every port budget of
+The arrivals are those of release 1.0 (``release-1``: sign-off's port-skew
+items and ``make top-clock-insertion`` agree to 1 ps); ``top-route-7`` had
+3.505 / 1.581 ns for ``clk``. Every port budget of
 the block counts from this mean arrival, not from the clock pin. The chip's
 tree must therefore treat each clock pin as a sink with that insertion, so that
 the chip's registers on the block's ports are clocked near the block's own.
@@ -330,7 +336,7 @@ The bus plan (Segment slack) gives every segment.
 Hold inside the lane
 ~~~~~~~~~~~~~~~~~~~~
 
-We repair hold in the lane's back end with a margin of 0.35 ns, because
+The lane's back end repairs hold with a margin of 0.35 ns, because
 repair on estimated parasitics had left misses at the SRAM data pins after
 extraction (``lane-signoff-1``). Sign-off of ``lane-route-4`` left +0.181 ns
 at the fast corner, and flat timing met hold by +0.048 ns over all paths of
@@ -349,37 +355,37 @@ Arrivals are at the register clock pins, on sign-off's RC at each corner.
      - Fast, min / mean / max (skew)
      - Run
    * - Lane alone, its own constraints and driver, all registers
-     - 1.521 / 1.645 / 1.707 ns (0.186)
-     - 0.654 / 0.711 / 0.742 ns (0.089)
-     - ``lane-route-4``, ``make lane-clock-insertion``
+     - 1.513 / 1.637 / 1.699 ns (0.186)
+     - 0.648 / 0.706 / 0.736 ns (0.089)
+     - ``release-1``, ``make lane-clock-insertion``
    * - Lane from its pin, a ``sg13g2_buf_8`` at the pin, 5% derate
        (estimate, written beside the lane's view)
-     - mean 1.590 ns
-     - mean 0.704 ns
-     - views of ``lane-route-4``
+     - mean 1.582 ns
+     - mean 0.695 ns
+     - views of ``release-1``
    * - Top alone, ``clk`` registers
-     - 3.287 / 3.505 / 3.844 ns (0.557)
-     - 1.436 / 1.581 / 1.740 ns (0.304)
-     - ``top-route-7``
+     - 3.556 / 3.711 / 4.058 ns (0.501)
+     - 1.548 / 1.659 / 1.783 ns (0.235)
+     - ``release-1`` (``top-route-7``: 3.287 / 3.505 / 3.844 ns)
    * - Top alone, ``pclk`` registers
-     - 0.486 / 0.873 / 0.927 ns
-     - 0.203 / 0.367 / 0.390 ns
-     - ``top-route-7``
+     - 0.487 / 0.875 / 0.926 ns
+     - 0.202 / 0.368 / 0.391 ns
+     - ``release-1``
    * - Top alone, lane clock pins (estimate, lane pin load from its view)
-     - 1.913 to 2.182 ns
-     - 0.834 to 0.935 ns
-     - ``top-route-7``
+     - 2.210 to 2.486 ns
+     - 0.959 to 1.058 ns
+     - ``release-1`` (``top-route-7``: 1.913 to 2.182 ns)
    * - Flat, 5% derate, all ``clk`` registers of both levels
      - 3.37 to 4.04 ns
      - 1.50 to 1.83 ns
      - ``flat-6``
 
-We balance the top's registers to the lanes' mean arrival from their pins
-(the second row). In flat timing the four lanes' means lie at 3.50 to
-3.83 ns at the slow corner. Sign-off measures the spread of the port
-registers about their mean against 0.5 ns. It measured 0.125 ns in the lane
-(``lane-route-4``), and 0.339 ns for ``clk`` and 0.387 ns for ``pclk`` (limit
-1.2 ns) at the top (``top-route-7``).
+The top's registers are balanced to the lanes' mean arrival from their pins
+(the second row). In flat timing of ``flat-6`` the four lanes' means lay at
+3.50 to 3.83 ns at the slow corner. Sign-off measures the spread of the port
+registers about their mean against 0.5 ns. In ``release-1`` it measured
+0.125 ns in the lane, and 0.215 ns for ``clk`` and 0.387 ns for ``pclk``
+(limit 1.2 ns) at the top (``top-route-7``: 0.339 and 0.387 ns).
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -498,36 +504,35 @@ Sign-off status
      - Result
      - Run
    * - Lane sign-off, DRC and LVS included
-     - SIGNOFF PASS, setup +0.838 ns, hold +0.181 ns
-     - ``lane-route-4``
+     - SIGNOFF PASS, setup +0.838 ns, hold +0.181 ns; PASS under the release
+       bars
+     - ``release-1``
    * - Top sign-off, DRC and LVS included
-     - SIGNOFF PASS, setup +0.121 ns, hold +0.048 ns
-     - ``top-route-7``
+     - SIGNOFF PASS, setup +0.154 ns, hold +0.024 ns, port skew 0.215 ns
+       (``clk``); PASS under the release bars
+     - ``release-1``
    * - Flat timing of both levels
-     - FLAT PASS, setup +0.157 ns, hold +0.048 ns, no unconstrained endpoint
-     - ``flat-6``
+     - FLAT PASS, setup +0.232 ns, hold +0.020 ns, lane boundaries +0.623 /
+       +0.349 ns, no unconstrained endpoint
+     - ``release-1``
    * - Scan shift simulation
      - 8 chains, 0 mismatches
-     - ``top-route-7``, placed
+     - ``release-1``, placed
    * - TopMetal2 spacing
      - 0 violations
-     - ``top-route-7``
+     - ``release-1``
+   * - Stricter antenna deck (220 may stand)
+     - no gate shape over 220; lane 218.4 and 200.6, top 203.8, 203.0 and
+       200.1
+     - ``release-1``
    * - Channel latency
-     - 18 cycles for every channel, spread 0
-     - testbench ``workload`` run, RTL only
+     - 18 cycles for every channel, spread 0, on the RTL and on the routed
+       netlists
+     - ``release-1`` (``make latency-report``, ``make latency-gate``)
 
-Open items:
+Open items (none is a sign-off item):
 
-* Release 1.0 has not been run. Neither ``make signoff`` from a clean
-  checkout nor ``signoff run --release`` has been done.
-* The stricter antenna deck of the sign-off tool's closing notes, run on the
-  assembled GDS of ``top-route-7``, lists six gates over the ratio of 200
-  that have no diode joined below the metal in question: 242.9 in lane 0
-  (Metal2, at 397.3, 250.9 um) and 241.0 in the east region (at 3623.1,
-  393.2 um), both over the 220 that the notes let stand, and four between
-  200 and 220 (two in lane 0, two in the east region). The lane pin diodes
-  join those nets only through a higher metal. They are not repaired.
-* The channel latency has been measured on the RTL testbench only, not yet
-  on the routed netlists.
-* The top's own clock insertion is 3.3 to 3.8 ns at the slow corner. A trunk
+* The stricter antenna deck lists gates between 200 and 220, which it lets
+  stand: two in the lane and three in the top (``release-1``).
+* The top's own clock insertion is 3.56 to 4.06 ns at the slow corner. A trunk
   on the upper metals, which could shorten it, has not been tried.

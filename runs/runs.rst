@@ -244,3 +244,39 @@ tree, so it is left out of placement rows. Area is the die.
      - n/a
      - n/a
      - n/a
+   * - ``clean-1``
+     - both
+     - ``make signoff`` from a clean checkout of ``8720d55``; SIGNOFF PASS on both levels, figures equal to ``lane-route-4`` and ``top-route-7``
+     - lane +0.838, top +0.121 (sign-off)
+     - 0
+     - lane +0.181, top +0.048 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 1.086 / 5.850
+   * - ``latency-gate-1``
+     - both, gate level
+     - workload run on the routed netlists of ``top-route-7`` and ``lane-route-4``: 18 cycles on every channel
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``antenna-eco-1``
+     - both
+     - diodes beside six SRAM pins on copies of ``lane-route-4`` and ``top-route-7``; stricter antenna deck: none over 220
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (router)
+     - n/a
+   * - ``release-1``
+     - both
+     - release 1.0: ``make signoff`` from a clean checkout of ``ab8fd33``, then ``signoff run --release``; SIGNOFF PASS on both levels
+     - lane +0.838, top +0.154 (sign-off)
+     - 0
+     - lane +0.181, top +0.024 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 1.086 / 5.850

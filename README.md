@@ -10,40 +10,54 @@ is four instances of one hardened lane partition (`vattern_lane`, three channels
 each) under a top level (`vattern_top`) with input capture, the latency buffer,
 the framer, the readout and an APB register file.
 
-![Assembled block after routing, run top-route-7](runs/top_route_7.png)
+![Assembled block after routing, run release-1](runs/release_1.png)
 
-The assembled block after routing (run `top-route-7`): the west strip, the
+The assembled block after routing (run `release-1`): the west strip, the
 four lanes, and the east region with the three latency SRAMs turned and
 their pin channels.
 
+## Release 1.0
+
+Release 1.0 is commit `ab8fd33`, built by run `release-1`: `make -k signoff
+SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder (both
+flows to GDS, `signoff run` on both levels, the own checks on the final
+layouts and the hand-off views), followed by `signoff run --release` on both
+levels. Both levels give SIGNOFF PASS, in the run and under the release bars;
+flat timing of both levels meets setup and hold at both corners in both
+modes with every bus segment; every own check of `make signoff` passes;
+`signoff/pending` is empty. The bus layer report (`make bus-layers`) was
+written after the run and run on its databases. The run record is `runs/release-1.rst`, and the figures of both
+sign-off runs are in `runs/signoff.csv`.
+
+The same `make signoff` from a clean checkout of the commit before the
+stricter antenna deck's diodes (`8720d55`, run `clean-1`) also gave SIGNOFF
+PASS on both levels, with every figure equal to those of the runs
+`lane-route-4` and `top-route-7`.
+
 ## Targets and results
 
-Both levels are signed off: `signoff run` gives SIGNOFF PASS on the lane
-(`lane-route-4`, run again this session with the outline goal) and on the top
-(`top-route-7`, commit of this record), and flat timing of both levels meets
-setup and hold at both corners in both modes with every bus segment
-(`flat-6`). `signoff/pending` holds one row of the project's own, the
-stricter antenna deck's findings (below). Release 1.0 (a `make signoff` from a
-clean checkout, then `signoff run --release`) has not been run.
+Every figure below is from run `release-1` (commit `ab8fd33`) unless the
+row names another run.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| 12 energies per crossing, 4.0 per cycle | 4.0 | bench `workload` |
-| Latency at most 27 cycles, equal for all 12 channels | 18 cycles for each channel, spread 0 (RTL) | bench `workload`, `make latency-report` |
-| Setup at 8.316 ns, slow corner, lane | +0.838 ns (sign-off, extracted) | `lane-route-4` |
-| Hold at both corners, lane | +0.181 ns over all corners (sign-off) | `lane-route-4` |
-| Setup and hold, top | setup +0.121 ns, hold +0.048 ns, every mode and corner (sign-off) | `top-route-7` |
-| Flat timing across both levels | setup +0.157 ns, hold +0.048 ns, lane boundaries +0.602 / +0.279 ns; every bus segment met | `flat-6` |
+| 12 energies per crossing, 4.0 per cycle | 4.0 | bench `workload` (sign-off `bench`) |
+| Latency at most 27 cycles, equal for all 12 channels | 18 cycles for each channel, spread 0, on the RTL and on the routed netlists (the lane's under each of the four instances) | `make latency-report`, `make latency-gate` |
+| Setup at 8.316 ns, slow corner, lane | +0.838 ns (sign-off, extracted) | `release-1` |
+| Hold at both corners, lane | +0.181 ns over all corners (sign-off) | `release-1` |
+| Setup and hold, top | setup +0.154 ns, hold +0.024 ns, every mode and corner (sign-off) | `release-1` |
+| Flat timing across both levels | setup +0.232 ns, hold +0.020 ns, lane boundaries +0.623 / +0.349 ns; every bus segment met, no unconstrained endpoint | `release-1` (`make flat-timing`) |
 | Lane starting utilization 52% | 52.0% | `lane-place-2`, floorplan check |
-| Top 3:1 outline, 54% starting utilization | 2.99:1, 54.03% (60.90% routed) | `top-route-7`, floorplan check, `make top-utilization` |
-| Outline goals (lock): lane 1,090,000 um2, top 5,850,000 um2 | lane 1,085,540 um2, top 5,849,952 um2 (sign-off `goals`) | `lane-route-4`, `top-route-7` |
+| Top 3:1 outline, 54% starting utilization | 2.99:1, 54.03% (60.91% routed) | floorplan check, `make top-utilization` |
+| Outline goals (lock): lane 1,090,000 um2, top 5,850,000 um2 | lane 1,085,540 um2, top 5,849,952 um2 (sign-off `goals`) | `release-1` |
 | Channels at most 40 um | 30 um | floorplan check |
-| Cells: 17,000 per lane, 13,000 top (estimates) | 19,580 synthesized per lane, 7,213 top (sign-off `size`; the locked ceilings are 34,000 and 26,000) | `lane-route-4`, `top-route-7` |
-| Static IR drop 3% (1.5% per level) | lane 0.09%, top 0.17% (sign-off) | `lane-route-4`, `top-route-7` |
-| Clock insertion and skew, slow corner | lane 1.52 to 1.71 ns (skew 0.19); top 3.29 to 3.84 ns (skew 0.56, port registers 0.34 against 0.5); flat, derated, 3.37 to 4.04 ns over all registers | `make lane-clock-insertion`, `top-route-7`, `flat-6` |
-| Clock slew (sign-off limit 150 ps at typical) | top 49.6 ps | `top-route-7` |
-| TopMetal2 spacing (TM2.bR) | no violation on the routed top's GDS (no wide parallel run within 30 um) | `make tm2-spacing-top`, `top-route-7` |
-| GDS of lane, top and assembled block | all three: lane, top alone (`make top-only-gds`), assembled block | `lane-route-4`, `top-route-7` |
+| Cells: 17,000 per lane, 13,000 top (estimates) | 19,580 synthesized per lane, 7,213 top (sign-off `size`; the locked ceilings are 34,000 and 26,000) | `release-1` |
+| Static IR drop 3% (1.5% per level) | lane 0.09%, top 0.17% (sign-off) | `release-1` |
+| Clock insertion and skew, slow corner | lane 1.513 to 1.699 ns (skew 0.186); top `clk` registers 3.556 to 4.058 ns (mean 3.711, skew 0.501), port registers within 0.215 ns of their mean against 0.5 (sign-off); lane clock pins 2.210 to 2.486 ns | `make lane-clock-insertion top-clock-insertion`, `release-1` |
+| Clock slew (sign-off limit 150 ps at typical) | top 49.7 ps | `release-1` |
+| TopMetal2 spacing (TM2.bR) | no violation on the routed top's GDS (no wide line; closest long lines 5.000 um apart) | `make tm2-spacing-top`, `release-1` |
+| Antenna ratio with diffusion counted only below the metal judged (stricter deck; 220 may stand) | none over 220: lane 218.4 and 200.6; assembled block adds 203.8, 203.0 and 200.1 (`top-route-7` had 242.9 and 241.0 before the diodes) | `make antenna-strict-lane antenna-strict-top`, `release-1` |
+| GDS of lane, top and assembled block | all three: lane, top alone (`make top-only-gds`), assembled block | `release-1` |
 
 The top synthesizes to far fewer cells than the requirements' estimate of
 13,000: the energies waiting for readout and the readout's frame data live
@@ -63,40 +77,36 @@ unchanged in every cycle, and a k-induction proof against the frozen pair
 
 Closed:
 
-- Specification, interface, bus plan and review table (`doc/`), with the
-  closure findings C1 to C10.
+- Specification, interface, bus plan, integration notes and review table
+  (`doc/`), with the closure findings C1 to C11.
 - Bit-exact model (`model/`), full RTL (`rtl/`) and the self-checking bench
   (`tb/`, ten runs). The bench passes on both levels, and coverage is 100% of
   lines and branches (in CI). Mutants caught (sign-off): top 30 of 30 and 20
   of 20, lane 28 of 30 and 19 of 20.
 - Constraints for both levels and modes (`constraints/`), the flow hooks
   (`flow/`), scan replacement and eight chains ordered west to east.
-- The lane: routed, GDS, SIGNOFF PASS, rebuilt from an empty folder to the
-  same database (`lane-clean-1`), and its hand-off views (LEF, Liberty at
-  slow, typical and fast, each written in a session of its own, netlist,
-  SPEF).
-- The top: routed, GDS of the top alone and of the assembled block, SIGNOFF
-  PASS (`top-route-7`), flat timing passed (`flat-6`).
+- Both levels routed to GDS and signed off from a clean checkout
+  (`release-1`), with the top's own GDS, the assembled block and the
+  hand-off views of both levels (`make handoff`).
+- The stricter antenna deck: diodes beside the SRAM pins that it flagged
+  (a lane stage after routing and the top's ECO; run `antenna-eco-1`), and
+  the deck as an own check in `make signoff`.
+- Channel latency on the routed netlists (`make latency-gate`).
 
-Open:
+Open (none of these is a sign-off item):
 
-- Release 1.0 (a `make signoff` from a clean checkout, then `signoff run
-  --release`) is not done. `make handoff` builds the hand-off views; they
-  were built from `top-route-7` and `lane-route-4` by its no-stage variant
-  (`make handoff-files`), not by a full `make handoff`.
-- The stricter antenna deck of `signoff help closing` on the assembled GDS
-  of `top-route-7` shows six gates over a ratio of 200 without a diode that
-  joins below the metal in question: 242.9 in lane 0 and 241.0 in the east
-  region, over the 220 that the help lets stand, and four between 200 and
-  220. The lane pin diodes join those nets only through a higher metal. Not
-  repaired; listed in `signoff/pending` as a project row.
-- The channel latency is measured on the RTL only, not yet on the routed
-  netlists.
+- The stricter antenna deck still lists gates between 200 and 220, which it
+  lets stand: 218.4 and 200.6 in the lane (their pins are not known with
+  certainty, `runs/antenna-eco-1.rst`), 203.8, 203.0 and 200.1 in the top.
 - Known weaknesses: lane mutant survivors 6, 26 and 99 and top mutant 108
   judged unobservable, not proved; counter saturation and the 24-bit event
   wrap untested; the readout proof assumes that no SRAM capture meets a full
   pin register, which the latency buffer's timing keeps but nothing proves;
-  the top's clock insertion stays at 3.3 to 3.8 ns (no trunk tried).
+  the top's clock insertion is 3.56 to 4.06 ns at the slow corner (no trunk
+  tried); the routed ECO's useful-skew step reported a transient setup of
+  -7.747 ns on the release build before the closing extraction read
+  +0.087 ns (not investigated); flat hold fell from +0.048 ns (`flat-6`) to
+  +0.020 ns (`release-1`), cause not analysed (`runs/release-1.rst`).
 
 ## Use
 
@@ -114,15 +124,18 @@ targets, SRAM pin registers, utilization, the TopMetal2 grid), each own check
 once on a bad input, and `signoff run --early` on both placed levels. It takes
 about 12 minutes on 14 threads.
 
-The sign-off of the whole design, which takes a few hours:
+The sign-off of the whole design:
 
     make -k signoff
 
 It rebuilds both levels to GDS from the committed files, runs `signoff run`
 on the lane and then on the top (whose `levels` check needs the lane's
 passing run), and the own checks on the final layouts: scan shift, reset
-simulation, channel latency, TopMetal2 spacing, utilization and flat timing
-with the bus segments.
+simulation, channel latency on the RTL and on the routed netlists, TopMetal2
+spacing, utilization, clock insertion, flat timing with the bus segments and
+the stricter antenna deck. `SIGNOFF_ARGS=--record` writes the sign-off
+figures to `runs/signoff.csv`. From a clean checkout it took about
+two and a half hours on this machine (run `release-1`).
 
 The views for chip integration are built from the routed results of both
 levels into `build/handoff/` by `make handoff`. Each level's folder holds its
@@ -143,6 +156,13 @@ the ECO and flat timing. The top's clock tree is balanced after it is built
 and again on the global routes (`flow/top/clock_balance.tcl`), to the lanes'
 mean register arrival, which each lane view carries beside it.
 
+The lane's back end has a stage after routing (`make lane-antenna`,
+`flow/lane/antenna_eco.tcl`) that places a diode beside each SRAM pin listed
+in `flow/lane/antenna_pins.txt` and routes its net again; the top's ECO does
+the same for `flow/top/antenna_pins.txt`. The lists name the pins nearest
+the SRAM gates that the stricter antenna deck listed over 200 on
+`lane-route-4` and `top-route-7` (`runs/antenna-eco-1.rst`).
+
 The top's back end ends with a scripted ECO on the routed database
 (`make top-eco`, `flow/top/eco.tcl`): parasitics extracted in a session of
 their own, the clock balanced on them, setup repaired by sizing, useful skew
@@ -154,6 +174,7 @@ empty, beside the assembled one.
 
 Other targets: `make lane-final`, `make top-final`, `make top-timing`,
 `make flat-timing`, `make bus-segments`, `make latency-report`,
+`make latency-gate`, `make antenna-strict-lane`, `make antenna-strict-top`,
 `make lane-picture`, `make top-picture`. Each flow stage reruns only when the
 content of its inputs changes.
 
@@ -181,7 +202,8 @@ These cover what `signoff` does not measure.
 | `tests/readout_equivalence/` | framer and readout equal in every cycle at every port to their copies from before the registered read select (sby, k-induction and a 10-cycle bound, Yices) | a copy with the overwrite check's other-epoch term inverted (bounded run) and one whose entries miss the epoch step at the 0x1ff wrap (induction) (`make readout-equivalence-bad`) |
 | `scripts/check_tm2_spacing.py` | TopMetal2 lines over 5 um wide keep 5 um to any line beside them for over 50 um; the lane has no TopMetal2 | a generated layout with two 6 um lines 4 um apart (`make tm2-spacing-bad`) |
 | `scripts/utilization.tcl` | utilization by the architecture's definition at any stage | a bound of 30% (`make utilization-bad`) |
-| `scripts/latency_report.sh` | measured latency of each of the 12 channels, all equal and at most 27 cycles | a log with channel 7 three cycles late (`make latency-report-bad`) |
+| `scripts/latency_report.sh` | measured latency of each of the 12 channels, all equal and at most 27 cycles, on the RTL and (`--gate`) on the routed netlists, the lane's under each of the four instances | a log with channel 7 three cycles late (`make latency-report-bad`); a top netlist with a lane instance replaced (`make latency-gate-bad`) |
+| `scripts/antenna_strict.sh` | the kit's antenna deck with diffusion counted only where it joins below the metal judged (the stricter copy of `signoff help closing`), built from the kit's deck at run time; no gate shape over 220 | a report with one gate shape at 230.5 (`make antenna-strict-bad`); the layouts of `top-route-7` and `lane-route-4` (242.9 and 241.0, `runs/antenna-eco-1.rst`) |
 | `scripts/top_only_gds.py` | the top's GDS without the lane's layout: lane cell kept empty and placed, no lane-only cell left, one top cell | the lane's own GDS given as the assembled layout (`make top-only-gds-bad`) |
 | `scripts/flat_timing.sh`, `scripts/bus_segments.tcl` | both levels timed flat with each lane's SPEF under its instance, both corners and modes on sign-off's RC (capacitance x1.12 slow, x0.88 fast); setup slack of every station-to-station bus segment; no unconstrained endpoint | a lane SPEF with one net renamed (`make flat-timing-bad`); constraints without the reset pins' bound (`make flat-timing-unconstrained-bad`) |
 | `scripts/clock_insertion.tcl` | clock arrival (minimum, maximum, mean) and skew at the register clock pins of each clock, all registers and those on port paths, and the top's arrival at each lane's clock pin, both corners on sign-off RC | a run without SPEF and one with the clock cut from its registers (`make clock-insertion-bad`) |
