@@ -123,8 +123,9 @@ energy is measured where it equals the expected energy of exactly one of the
 last twelve crossings, 984 energies on channel 11 and 3,632 to 3,635 on each
 of the others. The RTL figures come
 from ``make latency-report``; the routed figures from ``make latency-gate``
-on the netlists of runs ``top-route-7`` and ``lane-route-4`` (run
-``latency-gate-1``).
+on the netlists of release 1.0 (run ``release-1``), and before it on those of
+runs ``top-route-7`` and ``lane-route-4`` (run ``latency-gate-1``), with the
+same table.
 
 Input capture and crossing alignment
 ------------------------------------
