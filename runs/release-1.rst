@@ -110,6 +110,9 @@ bus plan's layer table).
 
 Flat hold at the fast corner is +0.020 ns against +0.048 ns in ``flat-6``.
 The lane's views changed with its antenna stage, and the top's registers came
-0.2 ns later at the slow corner than in ``top-route-7``; which path lost the
-hold margin, and why, was not analysed.
+0.2 ns later at the slow corner than in ``top-route-7``. The worst hold path
+(flat report, fast corner, ``func``) is a scan input in the west strip:
+``u_capture.field[1].value[51]`` into the ``SCD`` pin of
+``u_capture.l0a_pin``, launched at 1.510 ns and captured at 1.807 ns of clock
+arrival. Why the two registers' clocks lie 0.30 ns apart was not analysed.
 

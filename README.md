@@ -106,7 +106,9 @@ Open (none of these is a sign-off item):
   tried); the routed ECO's useful-skew step reported a transient setup of
   -7.747 ns on the release build before the closing extraction read
   +0.087 ns (not investigated); flat hold fell from +0.048 ns (`flat-6`) to
-  +0.020 ns (`release-1`), cause not analysed (`runs/release-1.rst`).
+  +0.020 ns (`release-1`), on a scan input in the west strip whose capture
+  clock comes 0.30 ns after its launch; the cause was not analysed
+  (`runs/release-1.rst`).
 
 ## Use
 
