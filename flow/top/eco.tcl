@@ -10,8 +10,8 @@
 # SKEW_MARGIN, ECO_PASS.
 #
 # Two passes. The repair pass balances the tree, sizes, moves clocks for
-# useful skew and repairs hold. The hold pass repairs hold again on the
-# repair pass's output, extracted in a session of its own: a clock net that
+# useful skew and repairs hold. The hold pass repairs loads, slews and hold
+# again on the repair pass's output, extracted in a session of its own: a clock net that
 # the repair pass edits is routed anew, and in the first run with useful
 # skew (after run top-route-8) the new route of one leaf net of the east
 # region carried 0.27 pF where the old one had carried 0.17, which made
@@ -160,7 +160,7 @@ while {$found} {
 utl::info FLW 946 "ECO: $removed buffers with an undriven input removed."
 
 # The repair pass balances, sizes and skews; the hold pass, which runs on the
-# repair pass's routed and extracted output, repairs hold alone.
+# repair pass's routed and extracted output, repairs loads, slews and hold.
 if {$::eco_pass eq "repair"} {
     # CLOCK BALANCE ON EXTRACTED PARASITICS
     # The tree was balanced on estimates; on the routed top of run top-route-4
@@ -203,6 +203,11 @@ if {$::eco_pass eq "repair"} {
 } else {
     # The mean arrival read again with the extracted parasitics loaded.
     source $::env(TOP_SDC)
+    # Loads and slews again on the rerouted nets: in the first trial of the
+    # hold pass one buffer's net came back at 0.37 pF over its 0.30 pF limit
+    # (sign-off electrical).
+    repair_design -match_cell_footprint
+    report_slack "designed"
 }
 
 # Clock reconvergence pessimism is removed throughout, as sign-off's reports
