@@ -274,6 +274,52 @@ proc clock_balance::run {lane_lib fraction step slack rounds {parasitics placeme
     }
 }
 
+# USEFUL SKEW AT SETUP ENDPOINTS
+# A register whose data input misses setup gets its clock later, by buffers
+# in front of its clock pin, as far as the paths that it starts and the hold
+# check at its data input allow: the delay added is at most the setup slack
+# of its outputs and the hold slack of its data input, each less its margin.
+# Slacks are read at all corners loaded (setup at the slow one in practice).
+proc clock_balance::skew_endpoints {step setup_margin hold_margin} {
+    variable count
+    set before $count
+    set skewed 0
+    foreach pin [get_pins -hierarchical */D] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        if {![is_register $inst]} continue
+        set setup [get_property $pin slack_max]
+        if {$setup eq "" || $setup >= $setup_margin} continue
+        set name [$inst getName]
+        set clock_pin [sta::find_pin "$name/CLK"]
+        # An unconstrained pin reads as no slack: nothing limits it.
+        set outputs [get_property [sta::find_pin "$name/Q"] slack_max]
+        if {$outputs eq ""} {
+            set outputs 1e9
+        }
+        set hold 1e9
+        foreach input {D SCD SCE} {
+            set input_pin [sta::find_pin "$name/$input"]
+            if {$input_pin eq ""} continue
+            set value [get_property $input_pin slack_min]
+            if {$value ne ""} {
+                set hold [expr {min($hold, $value)}]
+            }
+        }
+        set wanted [expr {$setup_margin - $setup}]
+        set allowed [expr {min($outputs - $setup_margin, $hold - $hold_margin)}]
+        set delay [expr {min($wanted, $allowed)}]
+        set buffers [expr {int(floor($delay / $step))}]
+        if {$buffers < 1} continue
+        for {set i 0} {$i < $buffers} {incr i} {
+            insert_before $clock_pin
+        }
+        incr skewed
+    }
+    utl::info FLW 932 "Useful skew: $skewed registers clocked later, [expr {$count - $before}] buffers added."
+}
+
 # FAR CLOCK SINKS
 # On the top of run top-route-4 a level-4 clock buffer stood in the north
 # band 1.2 mm from the seven registers that it drove, and their clock pins

@@ -6,21 +6,7 @@
 #
 # Environment: ECO_IN (routed database with fillers), ECO_SPEF (its
 # parasitics), ECO_OUT, ANTENNA_PINS, TOP_SDC,
-# TOP_FUNC_SDC, TOP_LANE_VIEWS, FILL_CELLS, HOLD_MARGIN, SETUP_MARGIN,
-# SKEW_MARGIN, ECO_PASS.
-#
-# Two passes. The repair pass balances the tree, sizes, moves clocks for
-# useful skew and repairs hold. The hold pass repairs loads, slews and hold
-# again on the repair pass's output, extracted in a session of its own: a clock net that
-# the repair pass edits is routed anew, and in the first run with useful
-# skew (after run top-route-8) the new route of one leaf net of the east
-# region carried 0.27 pF where the old one had carried 0.17, which made
-# three readout entries' clocks 0.15 ns later at the fast corner and broke
-# hold on 62 scan inputs by up to 0.065 ns.
-set ::eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "repair"}]
-if {$::eco_pass ni {repair hold}} {
-    error "eco.tcl: ECO_PASS is repair or hold, not $::eco_pass"
-}
+# TOP_FUNC_SDC, TOP_LANE_VIEWS, FILL_CELLS, HOLD_MARGIN, SETUP_MARGIN.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -159,78 +145,59 @@ while {$found} {
 }
 utl::info FLW 946 "ECO: $removed buffers with an undriven input removed."
 
-# The repair pass balances, sizes and skews; the hold pass, which runs on the
-# repair pass's routed and extracted output, repairs loads, slews and hold.
-if {$::eco_pass eq "repair"} {
-    # CLOCK BALANCE ON EXTRACTED PARASITICS
-    # The tree was balanced on estimates; on the routed top of run top-route-4
-    # some free leaves of the framer, readout and latency buffer came 0.6 ns
-    # before the registers' mean, which the port-skew limit does not allow. One
-    # round raises them on the extracted figures. No register's data input is
-    # pushed below the hold margin, because the repair below times the new
-    # buffers' nets without wire: in run release-1 a balance chain in front of
-    # the ttc pin registers' leaf left the capture clock 0.03 ns later at
-    # sign-off than the hold repair saw it.
-    source [file join [file dirname [info script]] clock_balance.tcl]
-    clock_balance::buffer_far_sinks 300.0
-    clock_balance::run $::env(TOP_LANE_VIEWS)/vattern_lane_slow.lib 0.9 0.11 0.1 1 keep [list $::env(HOLD_MARGIN) 0.06]
+# CLOCK BALANCE ON EXTRACTED PARASITICS
+# The tree was balanced on estimates; on the routed top of run top-route-4
+# some free leaves of the framer, readout and latency buffer came 0.6 ns
+# before the registers' mean, which the port-skew limit does not allow. One
+# round raises them on the extracted figures. No register's data input is
+# pushed below the hold margin, because the repair below times the new
+# buffers' nets without wire: in run release-1 a balance chain in front of
+# the ttc pin registers' leaf left the capture clock 0.03 ns later at
+# sign-off than the hold repair saw it.
+source [file join [file dirname [info script]] clock_balance.tcl]
+clock_balance::buffer_far_sinks 300.0
+clock_balance::run $::env(TOP_LANE_VIEWS)/vattern_lane_slow.lib 0.9 0.11 0.1 1 keep [list $::env(HOLD_MARGIN) 0.06]
 
-    # The port budgets count from the mean clock arrival, which the SDC reads when
-    # it is sourced. After the balance it is read again: in run top-route-5 the
-    # ECO kept the mean from before its 35 clock buffers and reported +0.156 ns
-    # on ro_ready where sign-off, with the new mean, read -0.037 ns.
-    source $::env(TOP_SDC)
+# The port budgets count from the mean clock arrival, which the SDC reads when
+# it is sourced. After the balance it is read again: in run top-route-5 the
+# ECO kept the mean from before its 35 clock buffers and reported +0.156 ns
+# on ro_ready where sign-off, with the new mean, read -0.037 ns.
+source $::env(TOP_SDC)
 
-    # REPAIR ON EXTRACTED PARASITICS
-    # A net that the repair creates or reconnects has no extracted parasitics
-    # and is timed without wire, so buffering looks better here than it routes:
-    # in run top-route-4 the repair reported -0.08 ns and the rerouted top read
-    # -1.24. Setup is therefore repaired by sizing alone, which keeps every net
-    # and its parasitics; load and slew limits by the flow's repair, which
-    # resizes first and buffers only what sizing cannot mend.
-    repair_design -match_cell_footprint
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -match_cell_footprint \
-        -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
-    report_slack "sized"
+# REPAIR ON EXTRACTED PARASITICS
+# A net that the repair creates or reconnects has no extracted parasitics
+# and is timed without wire, so buffering looks better here than it routes:
+# in run top-route-4 the repair reported -0.08 ns and the rerouted top read
+# -1.24. Setup is therefore repaired by sizing alone, which keeps every net
+# and its parasitics; load and slew limits by the flow's repair, which
+# resizes first and buffers only what sizing cannot mend.
+repair_design -match_cell_footprint
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -match_cell_footprint \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
+report_slack "sized"
 
-    # Useful skew where sizing was not enough, to the flat margin
-    # (useful_skew.tcl).
-    source [file join [file dirname [info script]] useful_skew.tcl]
-    # A buf_4 before a clock pin adds about 0.11 ns at the slow corner and
-    # 0.06 ns at the fast one (clock_balance.tcl).
-    useful_skew::run {slow 0.11 fast 0.06} $::env(SKEW_MARGIN) 0.0
-    report_slack "skewed"
-} else {
-    # The mean arrival read again with the extracted parasitics loaded.
-    source $::env(TOP_SDC)
-    # Loads and slews again on the rerouted nets: in the first trial of the
-    # hold pass one buffer's net came back at 0.37 pF over its 0.30 pF limit
-    # (sign-off electrical).
-    repair_design -match_cell_footprint
-    report_slack "designed"
-}
-
+# Useful skew where sizing was not enough (clock_balance.tcl).
+clock_balance::skew_endpoints 0.11 $::env(SETUP_MARGIN) 0.1
+report_slack "skewed"
 # Clock reconvergence pessimism is removed throughout, as sign-off's reports
 # show it. Timed without it at a 0.08 ns margin (run top-route-4), 1,805
 # endpoints asked for 1,551 delay cells, and the detailed route had 1,430
 # faults left after ten iterations.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -match_cell_footprint -verbose
 
-if {$::eco_pass eq "repair"} {
-    # LISTED ANTENNA DIODES
-    # Beside the SRAM pins of flow/top/antenna_pins.txt, which the stricter
-    # antenna deck flagged (flow/common/antenna_diodes.tcl). Their nets lose their
-    # wires with the other touched nets below.
-    source [file join [file dirname [info script]] .. common antenna_diodes.tcl]
-    place_listed_diodes $::env(ANTENNA_PINS) antenna_eco
-}
+# LISTED ANTENNA DIODES
+# Beside the SRAM pins of flow/top/antenna_pins.txt, which the stricter
+# antenna deck flagged (flow/common/antenna_diodes.tcl). Their nets lose their
+# wires with the other touched nets below.
+source [file join [file dirname [info script]] .. common antenna_diodes.tcl]
+place_listed_diodes $::env(ANTENNA_PINS) antenna_eco
 
 move_to_band
 detailed_placement
 check_placement
 global_connect
 
-destroy_touched_wires $before $::eco_pass
+destroy_touched_wires $before repair
 
 # The new hold cells crowd the west strip; the detailed router clears the
 # residue of global overflow.
@@ -327,7 +294,7 @@ proc repair_trunk {label route_args} {
     }
 }
 
-repair_trunk $::eco_pass $route_args
+repair_trunk repair $route_args
 
 # ANTENNA ROUND
 # In run top-route-4 the ECO's reroute left 11 nets over the antenna ratio,
@@ -348,7 +315,7 @@ if {$antenna_nets > 0} {
     destroy_touched_wires $before_diodes antennas
     global_route -end_incremental -allow_congestion
     route_with_retry $route_args
-    repair_trunk ${::eco_pass}_antennas $route_args
+    repair_trunk antennas $route_args
 }
 check_antennas -report_file [file rootname $::env(ECO_OUT)]_antennas.log
 filler_placement $::env(FILL_CELLS)
@@ -359,5 +326,5 @@ check_placement
 # the router's patches.
 write_db $::env(ECO_OUT)
 extract_every_corner $platform/rcx_patterns.rules [file rootname $::env(ECO_OUT)]_out.spef
-report_slack "eco_$::eco_pass"
+report_slack "eco"
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -114,8 +114,7 @@ top-global-route: top-cts
 TOP_ROUTE_INPUTS := $(TOP_STAMPS)/global_route
 TOP_ECO_INPUTS := $(TOP_STAMPS)/route flow/top/eco.tcl flow/top/move_to_band.tcl \
     flow/top/grt_adjust.tcl flow/common/fastroute.tcl flow/top/clock_balance.tcl $(CORNER_RC_SCRIPTS) \
-    flow/common/antenna_diodes.tcl flow/top/antenna_pins.txt scripts/clock_trunk_wires.py \
-    flow/top/useful_skew.tcl
+    flow/common/antenna_diodes.tcl flow/top/antenna_pins.txt scripts/clock_trunk_wires.py
 TOP_FINAL_INPUTS := $(TOP_STAMPS)/eco $(LANE_STAMPS)/final
 
 .PHONY: top-route top-eco top-final
@@ -131,12 +130,9 @@ top-route: top-global-route
 # also covers the lanes' registers, which flat timing sees up to 0.25 ns after
 # the top's where the top alone sees them through the lanes' views, and which
 # move the mean arrival that the port budgets count from (run top-route-5).
-# The useful skew works to the setup margin plus the 0.112 ns by which flat
-# timing read every ro_ready path worse than the top alone in run
-# top-route-8 (useful_skew.tcl).
-TOP_ECO_MARGINS := SETUP_MARGIN=0.3 HOLD_MARGIN=0.05 SKEW_MARGIN=0.42
+TOP_ECO_MARGINS := SETUP_MARGIN=0.3 HOLD_MARGIN=0.05
 top-eco: top-route
-	$(call run_stage,$(TOP_STAMPS)/eco,$(TOP_ECO_INPUTS),$(TOP_THREADS) $(TOP_ECO_MARGINS),$(TOP_RESULTS)/5_5_eco_hold.odb,\
+	$(call run_stage,$(TOP_STAMPS)/eco,$(TOP_ECO_INPUTS),$(TOP_THREADS) $(TOP_ECO_MARGINS),$(TOP_RESULTS)/5_4_eco.odb,\
 	    EXTRACT_DB=$(TOP_RESULTS)/5_route_pre_eco.odb EXTRACT_SPEF=$(TOP_RESULTS)/5_route_pre_eco.spef \
 	    openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_WORK)/eco_extract.log flow/common/extract_spef.tcl && \
 	    ECO_IN=$(TOP_RESULTS)/5_route_pre_eco.odb ECO_SPEF=$(TOP_RESULTS)/5_route_pre_eco.spef \
@@ -144,14 +140,7 @@ top-eco: top-route
 	    TOP_SDC=flow/top/vattern_top.sdc TOP_FUNC_SDC=constraints/vattern_top_func.sdc \
 	    TOP_LANE_VIEWS=$(TOP_BACKEND_VIEWS) FILL_CELLS="$(TOP_FILL_CELLS)" $(TOP_ECO_MARGINS) \
 	    openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_WORK)/eco.log flow/top/eco.tcl && \
-	    EXTRACT_DB=$(TOP_RESULTS)/5_4_eco.odb EXTRACT_SPEF=$(TOP_RESULTS)/5_4_eco.spef \
-	    openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_WORK)/eco_hold_extract.log flow/common/extract_spef.tcl && \
-	    ECO_PASS=hold ECO_IN=$(TOP_RESULTS)/5_4_eco.odb ECO_SPEF=$(TOP_RESULTS)/5_4_eco.spef \
-	    ECO_OUT=$(TOP_RESULTS)/5_5_eco_hold.odb ANTENNA_PINS=flow/top/antenna_pins.txt \
-	    TOP_SDC=flow/top/vattern_top.sdc TOP_FUNC_SDC=constraints/vattern_top_func.sdc \
-	    TOP_LANE_VIEWS=$(TOP_BACKEND_VIEWS) FILL_CELLS="$(TOP_FILL_CELLS)" $(TOP_ECO_MARGINS) \
-	    openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_WORK)/eco_hold.log flow/top/eco.tcl && \
-	    cp $(TOP_RESULTS)/5_5_eco_hold.odb $(TOP_RESULTS)/5_route.odb)
+	    cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb)
 
 # The top's parasitics as sign-off extracts them, for flat timing.
 TOP_RC_SPEF := $(TOP_RESULTS)/6_final_rc.spef
