@@ -157,7 +157,8 @@ A reading of the routed top of ``top-route-4`` and of the flow that built it
 added the cases C1 to C10, and the stricter antenna deck on the signed-off
 layouts added C11. C12 and C13 explain two figures of ``release-1`` that its
 record left open, and C14 came from the first routed top with the clock
-trunk. Each row names the run or check that decided it.
+trunk. C15 came from a trial of useful skew at the readout's clock gates
+(record ``top-eco-skew-1``). Each row names the run or check that decided it.
 
 .. list-table::
    :header-rows: 1
@@ -329,6 +330,27 @@ trunk. Each row names the run or check that decided it.
      - ``top-route-8`` (ECO: ``clk_trunk_east`` found open once and routed
        again), sign-off ``parasitics``; ``make top-clock-trunk-wires``,
        ``clock-trunk-wires-bad``
+   * - C15
+     - A trial ECO (record ``top-eco-skew-1``, not in the flow) moved the
+       clocks of 5 readout clock gates and 11 registers later by 18
+       ``buf_4`` to meet flat setup on ``ro_ready``. The ECO routes every
+       clock net that it edits anew. One net of the east region's gated
+       tree, which feeds both frame-buffer gates, two latency-buffer gates
+       and the balance buffers of readout entries 2, 14 and 15, came back
+       with 1,692 um of wire and 0.274 pF where it had had 864 um and
+       0.174 pF (detours on Metal5). Those entries' registers were clocked
+       0.15 ns later at the fast corner, and 62 scan inputs missed hold by
+       up to 0.065 ns.
+     - serious
+     - Not taken into the flow. A second ECO pass that repaired hold on the
+       extracted result placed 135 delay cells (497 in all), and its own
+       reroute left two nets over their 0.30 pF limit (sign-off
+       ``electrical``: 366.6 and 310.1 fF); a load repair ahead of its hold
+       repair changed neither. The ECO of the flow edits no clock net that
+       other sinks share unless the balance asks for it, which it did not in
+       ``top-route-8``.
+     - Record ``top-eco-skew-1``; sign-off ``slack`` and ``electrical`` of
+       the release
 
 Clock trunk
 -----------

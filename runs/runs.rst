@@ -298,3 +298,12 @@ tree, so it is left out of placement rows. Area is the die.
      - 0
      - 0 (sign-off ``drc``)
      - 5.850
+   * - ``top-eco-skew-1``
+     - top
+     - trial ECO with useful skew at readout clock gates and a second hold pass, on ``top-route-8``; ``electrical`` fails (two nets over 0.30 pF), 497 delay cells; not taken
+     - +0.340 (sign-off), +0.246 (flat)
+     - 0
+     - +0.049 fast (sign-off and flat)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 5.850
