@@ -78,9 +78,9 @@ Figures
    * - hold delay cells at the top
      - 357
      - 497
-   * - power (sign-off ``power_mw``)
-     - 146.55 mW
-     - 146.67 mW
+   * - power, of it the clock network (sign-off)
+     - 146.55 mW, 6.09 mW
+     - 146.67 mW, 6.20 mW
    * - ``signoff run`` on the top
      - every check but ``record``
      - ``electrical`` and ``record`` failed
