@@ -14,13 +14,15 @@ pins are TopMetal2 lines across the whole block. Ports and registers are
 specified in the interface document, and the data flow and resets in the
 specification.
 
-Release 1.0 is run ``release-1`` (commit ``ab8fd33``). Its layouts are those
-of ``top-route-7`` and ``lane-route-4`` rebuilt with six antenna diodes beside
-SRAM pins (three in the lane, three in the top) and the repairs that followed
-them; outlines, pins, floorplan and grid are unchanged. The layout figures
-below name the run that measured them, mostly ``top-route-7`` with the lane of
-``lane-route-4``; the sign-off figures of the release are in the status table
-at the end. Positions are in um from the block's south-west corner.
+Release 1.1 is run ``release-2`` (commit ``8f67298``). It changes the top's
+clock tree and nothing of the function, the ports, the outlines, the pins, the
+floorplan or the grid: ``clk`` runs in a fixed trunk along the north band
+(the specification's Clock trunk), and the lane is release 1.0's. Release 1.0
+is run ``release-1`` (commit ``ab8fd33``), whose layouts are those of
+``top-route-7`` and ``lane-route-4`` rebuilt with six antenna diodes beside
+SRAM pins. The layout figures below name the run that measured them; the clock
+arrivals and the sign-off figures of release 1.1 are in the Clocks section,
+the clock insertion table and the status table at the end. Positions are in um from the block's south-west corner.
 
 Pins
 ----
@@ -91,18 +93,19 @@ Clocks
    * - ``clk``
      - north, middle
      - 8.316 ns in ``func``, 40 ns in ``shift``
-     - 3.711 / 1.659 ns
+     - 2.114 / 0.942 ns
    * - ``pclk``
      - north, east end
      - 40 ns, asynchronous to ``clk``
-     - 0.875 / 0.368 ns
+     - 0.822 / 0.354 ns
 
-The arrivals are those of release 1.0 (``release-1``: sign-off's port-skew
-items and ``make top-clock-insertion`` agree to 1 ps); ``top-route-7`` had
-3.505 / 1.581 ns for ``clk``. The top with the clock trunk, which is not yet
-released (run ``top-route-8``), has 2.114 / 0.942 ns for ``clk`` and 0.822 /
-0.354 ns for ``pclk``, with the lanes' clock pins at 0.672 to 0.701 ns at the
-slow corner. Every port budget of
+The arrivals are those of release 1.1 (``release-2``: sign-off's port-skew
+items and ``make top-clock-insertion`` agree to 1 ps). Release 1.0
+(``release-1``) had 3.711 / 1.659 ns for ``clk`` and 0.875 / 0.368 ns for
+``pclk``: release 1.1 drives ``clk`` through a fixed trunk of ``buf_16``
+stations along the north band (the specification's Clock trunk), which
+reaches the lanes' clock pins at 0.672 to 0.701 ns at the slow corner and
+0.301 to 0.320 ns at the fast one. Every port budget of
 the block counts from this mean arrival, not from the clock pin. The chip's
 tree must therefore treat each clock pin as a sink with that insertion, so that
 the chip's registers on the block's ports are clocked near the block's own.
@@ -360,35 +363,36 @@ Arrivals are at the register clock pins, on sign-off's RC at each corner.
    * - Lane alone, its own constraints and driver, all registers
      - 1.513 / 1.637 / 1.699 ns (0.186)
      - 0.648 / 0.706 / 0.736 ns (0.089)
-     - ``release-1``, ``make lane-clock-insertion``
-   * - Lane from its pin, a ``sg13g2_buf_8`` at the pin, 5% derate
-       (estimate, written beside the lane's view)
-     - mean 1.582 ns
-     - mean 0.695 ns
-     - views of ``release-1``
+     - ``release-2``, ``make lane-clock-insertion`` (as ``release-1``)
+   * - Lane from its pin, a ``sg13g2_buf_16`` at the pin (the trunk's tap),
+       5% derate (estimate, written beside the lane's view)
+     - mean 1.513 ns
+     - mean 0.677 ns
+     - views of ``release-2`` (``release-1``, with a ``buf_8``: 1.582 and
+       0.695 ns)
    * - Top alone, ``clk`` registers
-     - 3.556 / 3.711 / 4.058 ns (0.501)
-     - 1.548 / 1.659 / 1.783 ns (0.235)
-     - ``release-1`` (``top-route-7``: 3.287 / 3.505 / 3.844 ns)
+     - 2.033 / 2.114 / 2.437 ns (0.403)
+     - 0.900 / 0.942 / 1.057 ns (0.157)
+     - ``release-2`` (``release-1``: 3.556 / 3.711 / 4.058 ns)
    * - Top alone, ``pclk`` registers
-     - 0.487 / 0.875 / 0.926 ns
-     - 0.202 / 0.368 / 0.391 ns
-     - ``release-1``
-   * - Top alone, lane clock pins (estimate, lane pin load from its view)
-     - 2.210 to 2.486 ns
-     - 0.959 to 1.058 ns
-     - ``release-1`` (``top-route-7``: 1.913 to 2.182 ns)
-   * - Flat, 5% derate, all ``clk`` registers of both levels
-     - 3.37 to 4.04 ns
-     - 1.50 to 1.83 ns
-     - ``flat-6``
+     - 0.445 / 0.822 / 0.872 ns
+     - 0.190 / 0.354 / 0.381 ns
+     - ``release-2`` (``release-1``: 0.487 / 0.875 / 0.926 ns)
+   * - Top alone, lane clock pins (the lane pin's load from its view)
+     - 0.672 to 0.701 ns
+     - 0.301 to 0.320 ns
+     - ``release-2`` (``release-1``: 2.210 to 2.486 ns)
 
 The top's registers are balanced to the lanes' mean arrival from their pins
-(the second row). In flat timing of ``flat-6`` the four lanes' means lay at
-3.50 to 3.83 ns at the slow corner. Sign-off measures the spread of the port
-registers about their mean against 0.5 ns. In ``release-1`` it measured
-0.125 ns in the lane, and 0.215 ns for ``clk`` and 0.387 ns for ``pclk``
-(limit 1.2 ns) at the top (``top-route-7``: 0.339 and 0.387 ns).
+(the second row). In flat timing of ``top-route-8``, whose layout
+``release-2`` repeats, the four lanes' register means lay at 2.076 to 2.107 ns
+and the top's at 2.112 ns at the slow corner. Sign-off measures the spread of the port registers about
+their mean against 0.5 ns. In ``release-2`` it measured 0.125 ns in the lane,
+and 0.323 ns for ``clk`` (``u_capture.strobe_pin``, at 2.437 ns) and 0.377 ns
+for ``pclk`` (limit 1.2 ns) at the top (``release-1``: 0.215 and 0.387 ns).
+The ``ttc_strobe`` pin register is the latest ``clk`` port register: the
+balance after the tree raised its group on estimates of the trunk that came
+out late (review T5).
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -509,15 +513,15 @@ Sign-off status
    * - Lane sign-off, DRC and LVS included
      - SIGNOFF PASS, setup +0.838 ns, hold +0.181 ns; PASS under the release
        bars
-     - ``release-1``
+     - ``release-2`` (as ``release-1``)
    * - Top sign-off, DRC and LVS included
-     - SIGNOFF PASS, setup +0.154 ns, hold +0.024 ns, port skew 0.215 ns
+     - SIGNOFF PASS, setup +0.200 ns, hold +0.078 ns, port skew 0.323 ns
        (``clk``); PASS under the release bars
-     - ``release-1``
+     - ``release-2`` (``release-1``: +0.154, +0.024, 0.215 ns)
    * - Flat timing of both levels
-     - FLAT PASS, setup +0.232 ns, hold +0.020 ns, lane boundaries +0.623 /
-       +0.349 ns, no unconstrained endpoint
-     - ``release-1``
+     - FLAT PASS, setup +0.144 ns, hold +0.078 ns, lane boundaries +1.487 /
+       +0.372 ns, no unconstrained endpoint
+     - ``release-2`` (``release-1``: +0.232, +0.020 ns)
    * - Scan shift simulation
      - 8 chains, 0 mismatches
      - ``release-1``, placed
@@ -537,5 +541,8 @@ Open items (none is a sign-off item):
 
 * The stricter antenna deck lists gates between 200 and 220, which it lets
   stand: two in the lane and three in the top (``release-1``).
-* The top's own clock insertion is 3.56 to 4.06 ns at the slow corner. A trunk
-  on the upper metals, which could shorten it, has not been tried.
+* Flat setup (+0.144 ns) is under release 1.0's +0.232 ns. The paths run
+  from ``ro_ready`` into the readout; the same paths read +0.200 ns and more
+  in the top's own sign-off, with ``ro_ready``'s budget of 4.2 ns after the
+  mean arrival. Chip integration that times ``ro_ready`` flat across both
+  levels sees the lower figure (``signoff/pending``, ``flat_setup``).

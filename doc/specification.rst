@@ -461,7 +461,8 @@ A ``buf_16`` is sized for the heaviest stage, the root, which drives about
 corner). The same cell at every station keeps the stage delays alike across
 corners. On the routed and extracted top of run ``top-route-8`` the stages
 gave these late arrivals after the pin (5% derate), with the worst slew at
-any station input:
+any station input; release 1.1 (run ``release-2``) was built by the same
+scripts and gave the same sign-off and clock insertion figures:
 
 .. list-table::
    :header-rows: 1

@@ -10,11 +10,56 @@ is four instances of one hardened lane partition (`vattern_lane`, three channels
 each) under a top level (`vattern_top`) with input capture, the latency buffer,
 the framer, the readout and an APB register file.
 
-![Assembled block after routing, run release-1](runs/release_1.png)
+![Assembled block after routing, run release-2](runs/release_2.png)
 
-The assembled block after routing (run `release-1`): the west strip, the
-four lanes, and the east region with the three latency SRAMs turned and
-their pin channels.
+The assembled block after routing (run `release-2`, release 1.1): the west
+strip, the four lanes, the clock trunk along the north band, and the east
+region with the three latency SRAMs turned and their pin channels.
+
+## Release 1.1
+
+Release 1.1 is commit `8f67298`, built by run `release-2`
+(`runs/release-2.rst`): `make -k signoff SIGNOFF_ARGS=--record` from a clean
+checkout with an empty build folder, followed by `signoff run --release` on
+both levels. Both levels give SIGNOFF PASS, in the run and under the release
+bars; flat timing of both levels meets setup and hold at both corners in both
+modes with every bus segment; every own check of `make signoff` passes. The
+figures of both sign-off runs are in `runs/signoff.csv`. The lane is release
+1.0's: its scripts are unchanged and every figure of its sign-off is equal.
+
+Release 1.1 changes the top's clock and nothing of the function: `clk` runs
+from its pin in a fixed trunk of `buf_16` stations along the north band on
+double-width Metal5 (`flow/top/clock_trunk.tcl`, the specification's Clock
+trunk), and the tree builder builds only the leaf trees below the trunk's
+taps. The thread count of every run is set once, in the Makefile.
+
+| Figure (slow corner, sign-off RC) | Release 1.0 (`release-1`) | Release 1.1 (`release-2`) | Target |
+|---|---|---|---|
+| `clk` at the lane clock pins | 2.210 to 2.486 ns | 0.672 to 0.701 ns (spread 0.029) | at most 1.2 ns, spread at most 0.1 |
+| top `clk` registers, mean | 3.711 ns | 2.114 ns (2.033 to 2.437) | at most 3.0 ns |
+| skew at the top's port registers (sign-off) | 0.215 ns | 0.323 ns (`u_capture.strobe_pin`) | at most 0.5 ns |
+| hold delay cells at the top | 827 | 357 | at most 400 |
+| top power, of it the clock network (sign-off) | 148.35 mW, 7.72 mW | 146.55 mW, 6.09 mW | neither above release 1.0's |
+| setup / hold at sign-off, top | +0.154 / +0.024 ns | +0.200 / +0.078 ns | not below release 1.0's |
+| flat setup / hold | +0.232 / +0.020 ns | +0.144 / +0.078 ns | not below release 1.0's: setup missed |
+| lane | SIGNOFF PASS | SIGNOFF PASS, figures unchanged | unchanged |
+
+Flat setup misses its target and is listed in `signoff/pending` under
+`flat_setup` with its cause and three attempts. Every flat path under
++0.232 ns runs from `ro_ready` into the readout. Its input budget counts in
+flat timing from a lane register whose late clock arrival lies 0.26 ns
+above its midpoint (0.12 ns for the top's own reference), so the same paths
+read 0.112 ns worse flat than in the top alone; no other flat path is under
++0.8 ns. The third attempt, useful skew at the readout's clock gates in the
+ECO, met it (+0.246 ns) but broke the delay-cell target and a load limit
+(`runs/top-eco-skew-1.rst`, review C15) and was not taken.
+
+Closed in this release: the two unexplained figures of release 1.0 (review
+C12: the ECO's -7.747 ns was a stale required time in the timer's total, now
+found again before each report; C13: the +0.020 ns flat hold path came from a
+balance chain that the ECO's hold repair saw 0.032 ns early, and no register
+input is now pushed below the hold margin); the clock plan's review (T1 to
+T7).
 
 ## Release 1.0
 
@@ -36,28 +81,29 @@ PASS on both levels, with every figure equal to those of the runs
 
 ## Targets and results
 
-Every figure below is from run `release-1` (commit `ab8fd33`) unless the
-row names another run.
+Every figure below is from run `release-2` (release 1.1, commit `8f67298`)
+unless the row names another run; the lane's figures equal those of
+`release-1`.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
 | 12 energies per crossing, 4.0 per cycle | 4.0 | bench `workload` (sign-off `bench`) |
 | Latency at most 27 cycles, equal for all 12 channels | 18 cycles for each channel, spread 0, on the RTL and on the routed netlists (the lane's under each of the four instances) | `make latency-report`, `make latency-gate` |
-| Setup at 8.316 ns, slow corner, lane | +0.838 ns (sign-off, extracted) | `release-1` |
-| Hold at both corners, lane | +0.181 ns over all corners (sign-off) | `release-1` |
-| Setup and hold, top | setup +0.154 ns, hold +0.024 ns, every mode and corner (sign-off) | `release-1` |
-| Flat timing across both levels | setup +0.232 ns, hold +0.020 ns, lane boundaries +0.623 / +0.349 ns; every bus segment met, no unconstrained endpoint | `release-1` (`make flat-timing`) |
+| Setup at 8.316 ns, slow corner, lane | +0.838 ns (sign-off, extracted) | `release-2` |
+| Hold at both corners, lane | +0.181 ns over all corners (sign-off) | `release-2` |
+| Setup and hold, top | setup +0.200 ns, hold +0.078 ns, every mode and corner (sign-off; release 1.0: +0.154, +0.024) | `release-2` |
+| Flat timing across both levels | setup +0.144 ns, hold +0.078 ns, lane boundaries +1.487 / +0.372 ns; every bus segment met, no unconstrained endpoint (release 1.0: +0.232, +0.020; under it, listed in `signoff/pending`) | `release-2` (`make flat-timing`) |
 | Lane starting utilization 52% | 52.0% | `lane-place-2`, floorplan check |
 | Top 3:1 outline, 54% starting utilization | 2.99:1, 54.03% (60.91% routed) | floorplan check, `make top-utilization` |
-| Outline goals (lock): lane 1,090,000 um2, top 5,850,000 um2 | lane 1,085,540 um2, top 5,849,952 um2 (sign-off `goals`) | `release-1` |
+| Outline goals (lock): lane 1,090,000 um2, top 5,850,000 um2 | lane 1,085,540 um2, top 5,849,952 um2 (sign-off `goals`) | `release-2` |
 | Channels at most 40 um | 30 um | floorplan check |
-| Cells: 17,000 per lane, 13,000 top (estimates) | 19,580 synthesized per lane, 7,213 top (sign-off `size`; the locked ceilings are 34,000 and 26,000) | `release-1` |
-| Static IR drop 3% (1.5% per level) | lane 0.09%, top 0.17% (sign-off) | `release-1` |
-| Clock insertion and skew, slow corner | lane 1.513 to 1.699 ns (skew 0.186); top `clk` registers 3.556 to 4.058 ns (mean 3.711, skew 0.501), port registers within 0.215 ns of their mean against 0.5 (sign-off); lane clock pins 2.210 to 2.486 ns | `make lane-clock-insertion top-clock-insertion`, `release-1` |
-| Clock slew (sign-off limit 150 ps at typical) | top 49.7 ps | `release-1` |
-| TopMetal2 spacing (TM2.bR) | no violation on the routed top's GDS (no wide line; closest long lines 5.000 um apart) | `make tm2-spacing-top`, `release-1` |
+| Cells: 17,000 per lane, 13,000 top (estimates) | 19,580 synthesized per lane, 7,213 top (sign-off `size`; the locked ceilings are 34,000 and 26,000) | `release-2` |
+| Static IR drop 3% (1.5% per level) | lane 0.09%, top 0.08% (sign-off; release 1.0: top 0.17%) | `release-2` |
+| Clock insertion and skew, slow corner | lane 1.513 to 1.699 ns (skew 0.186); top `clk` registers 2.033 to 2.437 ns (mean 2.114, skew 0.403), port registers within 0.323 ns of their mean against 0.5 (sign-off); lane clock pins 0.672 to 0.701 ns (release 1.0: registers mean 3.711, port 0.215, lane pins 2.210 to 2.486) | `make lane-clock-insertion top-clock-insertion`, `release-2` |
+| Clock slew (sign-off limit 150 ps at typical) | top 45.7 ps (release 1.0: 49.7) | `release-2` |
+| TopMetal2 spacing (TM2.bR) | no violation on the routed top's GDS (no wide line; closest long lines 5.000 um apart) | `make tm2-spacing-top`, `release-2` |
 | Antenna ratio with diffusion counted only below the metal judged (stricter deck; 220 may stand) | none over 220: lane 218.4 and 200.6; assembled block adds 203.8, 203.0 and 200.1 (`top-route-7` had 242.9 and 241.0 before the diodes) | `make antenna-strict-lane antenna-strict-top`, `release-1` |
-| GDS of lane, top and assembled block | all three: lane, top alone (`make top-only-gds`), assembled block | `release-1` |
+| GDS of lane, top and assembled block | all three: lane, top alone (`make top-only-gds`), assembled block | `release-2` |
 
 The top synthesizes to far fewer cells than the requirements' estimate of
 13,000: the energies waiting for readout and the readout's frame data live
@@ -78,7 +124,7 @@ unchanged in every cycle, and a k-induction proof against the frozen pair
 Closed:
 
 - Specification, interface, bus plan, integration notes and review table
-  (`doc/`), with the closure findings C1 to C14 and the clock trunk review
+  (`doc/`), with the closure findings C1 to C15 and the clock trunk review
   T1 to T7.
 - Bit-exact model (`model/`), full RTL (`rtl/`) and the self-checking bench
   (`tb/`, ten runs). The bench passes on both levels, and coverage is 100% of
@@ -87,58 +133,34 @@ Closed:
 - Constraints for both levels and modes (`constraints/`), the flow hooks
   (`flow/`), scan replacement and eight chains ordered west to east.
 - Both levels routed to GDS and signed off from a clean checkout
-  (`release-1`), with the top's own GDS, the assembled block and the
-  hand-off views of both levels (`make handoff`).
+  (`release-2`, release 1.1; `release-1`, release 1.0), with the top's own
+  GDS, the assembled block and the hand-off views of both levels
+  (`make handoff`).
+- The top's clock trunk (release 1.1): `clk` at the lane pins 0.672 to 0.701
+  ns, the top's registers at a mean of 2.114 ns, 357 hold delay cells, and
+  lower power than release 1.0 (`release-2`).
 - The stricter antenna deck: diodes beside the SRAM pins that it flagged
   (a lane stage after routing and the top's ECO; run `antenna-eco-1`), and
   the deck as an own check in `make signoff`.
 - Channel latency on the routed netlists (`make latency-gate`).
+- The two unexplained figures of `release-1` (review C12, C13), fixed in the
+  flow of release 1.1.
 
 Open (none of these is a sign-off item):
 
+- Flat setup +0.144 ns against release 1.0's +0.232 ns (`signoff/pending`,
+  `flat_setup`, with its cause and three attempts; `runs/top-eco-skew-1.rst`).
+- The top's balance after the tree works on Metal4 estimates of the trunk
+  that come out 0.26 ns late, and raises some groups too far: the ttc pin
+  registers come 0.32 ns after the mean (port skew 0.323 against 0.5, review
+  T5). Estimating the trunk on Metal5's figures stopped the global-route
+  stage on EST-0104 (`runs/top-route-8.rst`).
 - The stricter antenna deck still lists gates between 200 and 220, which it
-  lets stand: 218.4 and 200.6 in the lane (their pins are not known with
-  certainty, `runs/antenna-eco-1.rst`), 203.8, 203.0 and 200.1 in the top.
+  lets stand (`release-2`, see the targets table).
 - Known weaknesses: lane mutant survivors 6, 26 and 99 and top mutant 108
   judged unobservable, not proved; counter saturation and the 24-bit event
   wrap untested; the readout proof assumes that no SRAM capture meets a full
   pin register, which the latency buffer's timing keeps but nothing proves.
-- The two unexplained figures of `release-1` are explained in the review
-  table (C12, C13): the ECO's -7.747 ns was a stale required time in the
-  timer's total, and the +0.020 ns flat hold path came from a balance chain
-  that the ECO's hold repair saw 0.032 ns early. Both are fixed in the flow
-  and not yet in a release.
-- The top's balance after the tree works on Metal4 estimates of the trunk
-  that come out 0.26 ns late, and raises some groups too far: the ttc pin
-  registers come 0.32 ns after the mean in `top-route-8` (port skew 0.323
-  against 0.5). Estimating the trunk on Metal5's figures stopped the
-  global-route stage on EST-0104 (`runs/top-route-8.rst`).
-
-## Release 1.1 (in progress)
-
-The top's clock now runs in a fixed trunk of `buf_16` stations along the
-north band on double-width Metal5 (`flow/top/clock_trunk.tcl`, the
-specification's Clock trunk, review rows T1 to T7). Release 1.1 has not been
-built: the figures below are those of run `top-route-8` (`runs/top-route-8.rst`),
-the top routed on the committed scripts with release 1.0's lane, and
-`signoff run` on it passed every check but `record`, whose figures are release
-1.0's.
-
-| Figure (slow corner, sign-off RC) | Release 1.0 (`release-1`) | `top-route-8` | Target |
-|---|---|---|---|
-| `clk` at the lane clock pins | 2.210 to 2.486 ns | 0.672 to 0.701 ns | at most 1.2 ns, spread at most 0.1 |
-| top `clk` registers, mean | 3.711 ns | 2.114 ns | at most 3.0 ns |
-| skew at the top's port registers | 0.215 ns | 0.323 ns | at most 0.5 ns |
-| hold delay cells at the top | 827 | 357 | at most 400 |
-| top power, of it the clock network | 148.35 mW, 7.72 mW | 146.55 mW, 6.09 mW | neither above release 1.0's |
-| setup / hold at sign-off, top | +0.154 / +0.024 ns | +0.200 / +0.078 ns | not below release 1.0's |
-| flat setup / hold | +0.232 / +0.020 ns | +0.144 / +0.078 ns | not below release 1.0's |
-
-Flat setup misses its target. Its paths run from `ro_ready` into the
-readout, whose input budget in flat timing counts from a lane register with a
-wide spread between its early and late clock arrival; the item is in
-`signoff/pending` with its cause. Release 1.1 is a `make signoff` from a clean
-checkout followed by `signoff run --release` on both levels.
 
 ## Use
 
