@@ -524,23 +524,22 @@ Sign-off status
      - ``release-2`` (``release-1``: +0.232, +0.020 ns)
    * - Scan shift simulation
      - 8 chains, 0 mismatches
-     - ``release-1``, placed
+     - ``release-2``, placed
    * - TopMetal2 spacing
      - 0 violations
-     - ``release-1``
+     - ``release-2``
    * - Stricter antenna deck (220 may stand)
-     - no gate shape over 220; lane 218.4 and 200.6, top 203.8, 203.0 and
-       200.1
-     - ``release-1``
+     - no gate shape over 220; lane 218.4 and 200.6, top 213.1 and 200.0
+     - ``release-2``
    * - Channel latency
      - 18 cycles for every channel, spread 0, on the RTL and on the routed
        netlists
-     - ``release-1`` (``make latency-report``, ``make latency-gate``)
+     - ``release-2`` (``make latency-report``, ``make latency-gate``)
 
 Open items (none is a sign-off item):
 
 * The stricter antenna deck lists gates between 200 and 220, which it lets
-  stand: two in the lane and three in the top (``release-1``).
+  stand: two in the lane and two in the top (``release-2``).
 * Flat setup (+0.144 ns) is under release 1.0's +0.232 ns. The paths run
   from ``ro_ready`` into the readout; the same paths read +0.200 ns and more
   in the top's own sign-off, with ``ro_ready``'s budget of 4.2 ns after the

@@ -307,3 +307,12 @@ tree, so it is left out of placement rows. Area is the die.
      - 0
      - 0 (sign-off ``drc``)
      - 5.850
+   * - ``release-2``
+     - both
+     - release 1.1: ``make signoff`` from a clean checkout of ``8f67298``, then ``signoff run --release``; SIGNOFF PASS on both levels; flat setup under release 1.0's
+     - lane +0.838, top +0.200 (sign-off), +0.144 (flat)
+     - 0
+     - lane +0.181, top +0.078 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 1.086 / 5.850

@@ -102,7 +102,7 @@ unless the row names another run; the lane's figures equal those of
 | Clock insertion and skew, slow corner | lane 1.513 to 1.699 ns (skew 0.186); top `clk` registers 2.033 to 2.437 ns (mean 2.114, skew 0.403), port registers within 0.323 ns of their mean against 0.5 (sign-off); lane clock pins 0.672 to 0.701 ns (release 1.0: registers mean 3.711, port 0.215, lane pins 2.210 to 2.486) | `make lane-clock-insertion top-clock-insertion`, `release-2` |
 | Clock slew (sign-off limit 150 ps at typical) | top 45.7 ps (release 1.0: 49.7) | `release-2` |
 | TopMetal2 spacing (TM2.bR) | no violation on the routed top's GDS (no wide line; closest long lines 5.000 um apart) | `make tm2-spacing-top`, `release-2` |
-| Antenna ratio with diffusion counted only below the metal judged (stricter deck; 220 may stand) | none over 220: lane 218.4 and 200.6; assembled block adds 203.8, 203.0 and 200.1 (`top-route-7` had 242.9 and 241.0 before the diodes) | `make antenna-strict-lane antenna-strict-top`, `release-1` |
+| Antenna ratio with diffusion counted only below the metal judged (stricter deck; 220 may stand) | none over 220: lane 218.4 and 200.6; assembled block adds 213.1 and 200.0 (release 1.0: 203.8, 203.0 and 200.1; `top-route-7` had 242.9 and 241.0 before the diodes) | `make antenna-strict-lane antenna-strict-top`, `release-2` |
 | GDS of lane, top and assembled block | all three: lane, top alone (`make top-only-gds`), assembled block | `release-2` |
 
 The top synthesizes to far fewer cells than the requirements' estimate of
@@ -188,8 +188,8 @@ passing run), and the own checks on the final layouts: scan shift, reset
 simulation, channel latency on the RTL and on the routed netlists, TopMetal2
 spacing, utilization, clock insertion, flat timing with the bus segments and
 the stricter antenna deck. `SIGNOFF_ARGS=--record` writes the sign-off
-figures to `runs/signoff.csv`. From a clean checkout it took about
-two and a half hours on this machine (run `release-1`).
+figures to `runs/signoff.csv`. From a clean checkout it took 2 h 45 min on
+this machine (run `release-2`; 2 h 29 min for `release-1`).
 
 The views for chip integration are built from the routed results of both
 levels into `build/handoff/` by `make handoff`. Each level's folder holds its
