@@ -26,7 +26,8 @@ LANE_SYNTH_INPUTS := $(LANE_RTL) flow/lane/config.mk flow/lane/vattern_lane.sdc 
 LANE_FLOORPLAN_INPUTS := $(LANE_STAMPS)/synth flow/lane/outline.tcl flow/lane/macros.tcl \
     flow/lane/pins.tcl flow/lane/tapcell.tcl flow/lane/pdn.tcl flow/common/make_tracks.tcl \
     flow/common/fastroute.tcl flow/common/scan_replace.tcl
-LANE_GLOBAL_PLACE_INPUTS := $(LANE_STAMPS)/floorplan flow/common/scan_stitch.tcl flow/lane/post_global_place.tcl
+LANE_GLOBAL_PLACE_INPUTS := $(LANE_STAMPS)/floorplan flow/common/scan_stitch.tcl flow/lane/post_global_place.tcl \
+    flow/common/spares.tcl scripts/spare_plan.py
 LANE_PLACE_INPUTS := $(LANE_STAMPS)/global_place flow/common/repair_setup.tcl
 
 .PHONY: lane lane-synth lane-floorplan lane-global-place lane-place
@@ -90,8 +91,8 @@ LANE_BACKEND_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/lane/ba
     WORK_HOME=$(CURDIR)/$(LANE_WORK) NUM_CORES=$(LANE_THREADS)
 LANE_CTS_INPUTS := $(LANE_STAMPS)/place flow/lane/backend.mk flow/common/post_cts.tcl
 LANE_GLOBAL_ROUTE_INPUTS := $(LANE_STAMPS)/cts flow/lane/pre_global_route.tcl
-LANE_ROUTE_INPUTS := $(LANE_STAMPS)/global_route
-LANE_ANTENNA_INPUTS := $(LANE_STAMPS)/route flow/lane/antenna_eco.tcl flow/lane/antenna_pins.txt \
+LANE_ROUTE_INPUTS := $(LANE_STAMPS)/global_route flow/common/pre_detail_route.tcl flow/common/decaps.tcl
+LANE_ANTENNA_INPUTS := $(LANE_STAMPS)/route flow/lane/antenna_eco.tcl flow/lane/antenna_pins.txt flow/common/decaps.tcl \
     flow/common/antenna_diodes.tcl flow/common/fastroute.tcl
 LANE_FINAL_INPUTS := $(LANE_STAMPS)/antenna
 LANE_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -446,6 +447,45 @@ clock-trunk-wires-bad: top-final
 	@grep -q '^clk_trunk_root: open' $(TOP_WORK)/clock_trunk_wires_open.log || { cat $(TOP_WORK)/clock_trunk_wires_open.log; exit 1; }
 	@echo "clock_trunk_wires refused the trunk without wires and the open root net, as it must"
 
+# SPARES
+# Every spare of the placed database kept on the final layout, and every
+# logic cell within reach of a group (scripts/check_spares.tcl).
+SPARE_REACH_LIMIT := 150
+LANE_SPARES = SPARE_PLACED=$(LANE_RESULTS)/3_place.odb SPARE_FINAL=$(LANE_RESULTS)/6_final.odb
+TOP_SPARES = SPARE_PLACED=$(TOP_RESULTS)/3_place.odb SPARE_FINAL=$(TOP_RESULTS)/6_final.odb
+.PHONY: lane-check-spares top-check-spares check-spares-bad
+lane-check-spares:
+	mkdir -p $(OWN_CHECK_WORK)
+	$(LANE_SPARES) SPARE_REACH_LIMIT=$(SPARE_REACH_LIMIT) openroad -exit -no_init \
+	    -log $(OWN_CHECK_WORK)/spares_lane.log scripts/check_spares.tcl
+
+top-check-spares:
+	mkdir -p $(OWN_CHECK_WORK)
+	$(TOP_SPARES) SPARE_REACH_LIMIT=$(SPARE_REACH_LIMIT) openroad -exit -no_init \
+	    -log $(OWN_CHECK_WORK)/spares_top.log scripts/check_spares.tcl
+
+# The check must fail when one spare is moved by a site in its copy of the
+# lane, and when the lane is held to a reach of 50 um.
+check-spares-bad:
+	mkdir -p $(OWN_CHECK_WORK)
+	@if $(LANE_SPARES) SPARE_REACH_LIMIT=$(SPARE_REACH_LIMIT) SPARE_BREAK=move openroad -exit -no_init \
+	    -log $(OWN_CHECK_WORK)/spares_moved.log scripts/check_spares.tcl > /dev/null; then \
+	    echo "check_spares passed a moved spare"; exit 1; \
+	fi
+	@grep -q "changed from" $(OWN_CHECK_WORK)/spares_moved.log || { echo "check_spares did not compare the spares"; exit 1; }
+	@if $(LANE_SPARES) SPARE_REACH_LIMIT=50 openroad -exit -no_init \
+	    -log $(OWN_CHECK_WORK)/spares_reach.log scripts/check_spares.tcl > /dev/null; then \
+	    echo "check_spares passed a reach of 50 um"; exit 1; \
+	fi
+	@grep -q "from the nearest spare group" $(OWN_CHECK_WORK)/spares_reach.log || { echo "check_spares did not measure the reach"; exit 1; }
+	@echo "check_spares failed on the moved spare and on a reach of 50 um, as it must"
+
+# The integration notes' table of spare groups, from the final layouts
+.PHONY: spare-table
+spare-table:
+	SPARE_TABLE=doc/spare_groups.rst SPARE_LANE_DB=$(LANE_RESULTS)/6_final.odb SPARE_TOP_DB=$(TOP_RESULTS)/6_final.odb \
+	    openroad -exit -no_init scripts/spare_table.tcl
+
 # FLAT TIMING
 # Both levels timed as one netlist, each lane copy with its own SPEF path.
 # FLAT_TOP_PLACED times a placed top with estimated parasitics instead.
@@ -528,6 +568,7 @@ final-checks: top-final
 	$(MAKE) -j1 flat-timing bus-layers bus-layers-bad
 	$(MAKE) -j1 top-only-gds
 	$(MAKE) -j1 antenna-strict-bad antenna-strict-lane antenna-strict-top
+	$(MAKE) -j1 lane-check-spares top-check-spares check-spares-bad
 
 signoff: lane-signoff top-signoff final-checks handoff
 

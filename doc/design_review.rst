@@ -456,3 +456,84 @@ corner kept 0.740 ns of hold from the west strip into lane 0, 0.858 ns
 between lanes and 0.417 ns from lane 3 into the east region. The SRAM inputs
 kept 4.74 ns of setup and 0.218 ns of hold, and ``ro_ready`` into the
 readout's clock gates 0.543 ns of setup in flat timing.
+
+Spare and decap cells
+---------------------
+
+The plan for spare groups and decap cells (the specification's Spare and decap
+cells) was read against the requirements and the flow before its first run.
+The cases were worked on the global placements and final layouts of run
+``release-2``, with the planner run on the placements. P1 to P6 are the faults
+shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - No configuration set the spare share and reach that the top's global
+       placement hook reads, so that stage stopped with a Tcl error. The new
+       scripts were missing from the stage inputs, so an edit to them left
+       the old database in place.
+     - serious
+     - Both settings in each level's configuration. The spare and decap
+       scripts are inputs of the global placement, route, antenna and ECO
+       stages.
+     - Run ``spares-1`` (FLW-0960 at both levels)
+   * - P2
+     - With the logic area taken as the row points within 30 um of a placed
+       cell, eight cells of the top's final layout in ``release-2`` lay
+       beyond 150 um of a planned group (``wire6622`` at 193.8 um), because
+       the band, the tree and the clock balance place cells where global
+       placement left none.
+     - serious
+     - Row points within 60 um of a placed cell count as logic. The 78 groups
+       planned so reach every cell of that final layout within 140.5 um.
+     - Own check ``top-check-spares`` of the release run
+   * - P3
+     - The trunk puts its sink-group taps on the band's rows 0 to 2, but the
+       groups kept off rows 0 and 1 only. A group under
+       ``clk_station_east_free`` would overlap a FIRM station at the tree
+       stage.
+     - serious
+     - The groups keep off the band's rows 0 to 3, the middle row and the top
+       row, with the rows beside them.
+     - Tree stage of ``spares-1`` (``check_placement`` clean)
+   * - P4
+     - A 30-gate fix in the east region (an 8-bit register with read-back
+       needs 8 flops and 8 multiplexers) finds four groups within 200 um of
+       the APB register file and needs groups out to 324 um. A lane fix with
+       four XOR gates reaches 177 um.
+     - minor
+     - None. The top's group count is already set by the reach, at 5.6% of
+       its final cells. The APB logic runs on ``pclk`` (40 ns), which allows
+       330 um wires. The specification states what each region offers.
+     - Specification (Spare and decap cells)
+   * - P5
+     - The plan tied a used spare flop to "the level's synchronized reset",
+       but the top has a ``clk`` and a ``pclk`` reset. Of the top's groups,
+       28 lie more than 100 um from a leaf net with room for a ninth sink.
+     - minor
+     - The specification names each domain's reset and lets a flop far from
+       a leaf take its clock through the group's buffer.
+     - Specification (Spare and decap cells)
+   * - P6
+     - The decap step was written but called from no stage, so the ECO and
+       the lane's antenna stage saved and restored an empty list.
+     - serious
+     - Both levels place the decaps in the hook before detailed routing.
+     - Run ``spares-1`` (FLW-0961 and FLW-0962 in the stage logs), sign-off
+       ``drc`` of the release
+
+The other cases showed no fault. No tie cell drives more than eight pins.
+Every ``remove_buffers`` call after the spares are inserted has a list of
+names. FIRM cells count as fixed for the lift, the band moves and the
+legalizer. Read from the sign-off command's sources but not run there, a
+spare's constant inputs and unconnected outputs raise nothing in
+``structure``, ``constrained``, ``equiv`` or ``rtl``. How the router's antenna
+diodes fit between FIRM decaps was left to the first routed run.

@@ -634,3 +634,100 @@ Clock tree
   sit at the same place in every lane, and the top balances to the lanes'
   register arrival given in their timing views. SRAM clock pins are clocked
   early for read paths.
+
+Spare and decap cells
+---------------------
+
+Both levels carry spare gates for metal-only fixes after tapeout, and decap
+cells in the rows' gaps. Neither changes the function.
+
+Spare group
+  A group is 17 cells in three rows, 16.8 um wide and 11.34 um tall
+  (174.2 um2). A fix takes a spare's input off its tie net and joins it to the
+  logic with metal only.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Row
+       - Cells
+       - Inputs tied to
+     * - 1
+       - ``sg13g2_sdfrbpq_1`` (the design's scan flop)
+       - ``D``, ``SCD``, ``SCE`` to tie-low 2, ``CLK`` to tie-low 0, ``RESET_B`` to tie-high
+     * - 2
+       - tie-low 0, ``inv_2``, ``buf_2``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, tie-low 1
+       - inverter, buffer, NAND and NOR to tie-low 0, AND-OR to tie-low 1
+     * - 3
+       - ``o21ai_1``, ``xor2_1``, ``mux2_1``, tie-low 2, tie-high
+       - OR-AND to tie-low 1, XOR and mux to tie-low 2
+
+  No tie cell drives more than eight pins, the kit's fanout limit. Names are
+  ``spare_NN_ROLE`` (``spare_07_mux``) with tie nets ``spare_NN_lo0`` to
+  ``spare_NN_lo2`` and ``spare_NN_hi``. A spare flop that a fix takes into use
+  gets its clock from a leaf net of its domain with fewer than eight sinks,
+  or through the group's own ``buf_2`` where no such leaf is near (the north
+  band and the lane channels), and its reset from that domain's synchronizer
+  (``u_clk_reset_sync`` for ``clk``, ``u_pclk_reset_sync`` for ``pclk``, the
+  lane's own for the lane). Its scan pins stay tied, so it stays outside the
+  chains.
+
+  A group offers eight gates and one flop. Around the APB register file in
+  the east region, four groups lie within 200 um and nineteen within 330 um,
+  so a 30-gate fix there uses wires of up to 330 um, which ``pclk``'s 40 ns
+  period allows. In the lane, three groups lie within 150 um of any point of
+  the logic band.
+
+Count and pitch
+  The count is 2.5% of the standard-cell area at global placement, over the
+  group area, because the tree and the repairs add 18 to 26% to that area
+  later (run ``release-2``: lane 322,776 to 407,458 um2, top 206,466 to
+  242,741 um2). This gives about 2% of the final cells. The groups stand on a
+  grid whose pitch spreads that count over the outline of the rows. A grid
+  cell without logic or without room for a group gets none. Every row point
+  within 60 um of a placed cell must lie within 140 um (Manhattan) of a group
+  centre, which leaves 10 um for the cells that move or are added later. A
+  greedy cover adds groups where the grid leaves points out, or places them
+  all where the grid pitch would exceed that reach.
+
+  * Lane: the grid binds. On the global placement of run ``release-2`` it
+    gave 48 groups at a 135 um pitch (8,361 um2, 2.6% of the cells then),
+    over the main logic band and the coefficient band.
+  * Top: the reach binds, because the logic lies in strips around the lanes
+    (the west strip, the north band, the lane channels at the lane pins, the
+    pin channels beside the latency SRAMs and the east region). On the same
+    placement it gave 78 groups (13,586 um2, 6.6% of the cells then, 5.6% of
+    the final cells). The groups keep off the north band's three lowest rows,
+    its middle row and its top row, with the rows beside them, where the clock
+    trunk places its stations at the tree stage.
+
+Protection
+  The groups are placed by ``flow/common/spares.tcl`` after scan stitching in
+  the global placement hook, so the chains leave them out. Every spare is FIRM
+  from then on, so that legalization, the tree and the ECO place around it.
+  The gates, ties and tie nets are dont_touch, so that repair, buffer removal
+  and the tree builder leave them. The flop is not dont_touch, because a
+  dont_touch flop stops the tree builder. Its clock pin is tied, so it is no
+  sink of any tree, and its output drives nothing, so no repair sees it. The
+  flow calls ``remove_buffers`` only with a list of names.
+
+Decap cells
+  ``sg13g2_decap_8`` and ``sg13g2_decap_4`` fill every gap of four sites or
+  more after global route and before detailed routing
+  (``flow/common/decaps.tcl``), so that the router sees their Metal1. Placed
+  after routing, they break Metal1 spacing. They are FIRM, so the router's
+  antenna diodes go into the gaps left (one to three sites) or push no decap.
+  Since every gap that fits one takes one, the trunk stations and the tree's
+  buffers have decaps beside them wherever the rows leave room. Fill cells
+  take what is left after routing. The ECO at the top and the lane's antenna
+  stage remove the fill and the decaps with ``remove_fillers``, and put each
+  decap back where its sites are still free once their own cells are legal.
+  Those places held decaps in the first detailed route, so no signal wire
+  uses their Metal1. Each level's decap area is given in its run record.
+
+Checks
+  Two scripts of ``make signoff`` hold the spares on the final layout: every
+  placed logic cell (taps, fill, decap and antenna diodes aside) lies within
+  150 um (Manhattan, cell centre to group centre) of a group, and every spare
+  of the placed database is in the final one with its master, place,
+  orientation and tie nets.

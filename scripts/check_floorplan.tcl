@@ -258,9 +258,14 @@ proc next_hops {net} {
     return $hops
 }
 set flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$master isSequential] || [$inst findITerm GCLK] ne "NULL"} continue
+    if {[string match spare_*_flop [$inst getName]]} {
+        lappend spare_flops $inst
+        continue
+    }
     if {[$inst findITerm SCD] eq "NULL"} {
         miss "[$inst getName] is not a scan flop"
         continue
@@ -336,6 +341,15 @@ if {$unchained} {
     miss "$unchained of [llength $flops] flops are on no chain"
 }
 puts "Scan: [dict size $chained] of [llength $flops] flops on $chains chains"
+
+# Spare flops stay off the chains with their scan enable tied low.
+foreach flop $spare_flops {
+    set enable [[$flop findITerm SCE] getNet]
+    if {[dict exists $chained [$flop getName]] || $enable eq "NULL" || ![string match spare_*_lo* [$enable getName]]} {
+        miss "spare flop [$flop getName] is chained or its scan enable is not tied"
+    }
+}
+puts "Spare flops: [llength $spare_flops], none on a chain"
 
 if {$failures} {
     puts "check_floorplan: $failures misses"

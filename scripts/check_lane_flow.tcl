@@ -28,10 +28,25 @@ foreach line [split $text "\n"] {
 utl::teeStringBegin
 check_setup -verbose
 set text [utl::teeStringEnd]
+
+# Spare flops have their clock pin on a tie cell, so they alone may be unclocked.
+set unclocked 0
+set spare_clocks 0
 foreach line [split $text "\n"] {
+    if {[regexp {There are (\d+) unclocked register/latch pins} $line -> unclocked]} continue
+    if {[regexp {^\s*(spare_\d+_flop)/CLK$} $line -> flop]} {
+        set net [[[$block findInst $flop] findITerm CLK] getNet]
+        if {$net ne "NULL" && [string match spare_*_lo* [$net getName]]} {
+            incr spare_clocks
+            continue
+        }
+    }
     if {[string trim $line] ne ""} {
         miss "check_setup: $line"
     }
+}
+if {$unclocked != $spare_clocks} {
+    miss "check_setup: $unclocked unclocked register pins, of which $spare_clocks are tied spare clocks"
 }
 
 # SRAMS

@@ -392,11 +392,21 @@ if {$stage eq "place"} {
         puts [format "Chain %d: %d top flops, lanes {%s}, %.0f um of wire, longest step west %.1f um" \
             $chain [llength $flops] $lanes_passed [microns $wire] [microns $longest_west]]
     }
+    # Spare flops stay off the chains with their scan enable tied low.
+    set spare_flops 0
     foreach inst [$block getInsts] {
-        if {[$inst findITerm SCD] ne "NULL" && [$inst getName] ni $on_chain} {
+        if {[$inst findITerm SCD] eq "NULL"} continue
+        if {[string match spare_*_flop [$inst getName]]} {
+            set enable [[$inst findITerm SCE] getNet]
+            if {[$inst getName] in $on_chain || $enable eq "NULL" || ![string match spare_*_lo* [$enable getName]]} {
+                fail "spare flop [$inst getName] is chained or its scan enable is not tied"
+            }
+            incr spare_flops
+        } elseif {[$inst getName] ni $on_chain} {
             fail "[$inst getName] is on no chain"
         }
     }
+    puts "Spare flops: $spare_flops, none on a chain"
 }
 
 if {$failures > 0} {

@@ -144,7 +144,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # COVERAGE
 set missing 0
+set spares 0
 foreach inst [$block getInsts] {
+    if {[string match spare_*_flop [$inst getName]]} {
+        set enable [[$inst findITerm SCE] getNet]
+        if {[dict exists $traced [$inst getName]] || $enable eq "NULL" || ![string match spare_*_lo* [$enable getName]]} {
+            problem "spare flop [$inst getName] is chained or its scan enable is not tied"
+        }
+        incr spares
+        continue
+    }
     if {[$inst findITerm SCD] ne "NULL" && ![dict exists $traced [$inst getName]]} {
         if {[incr missing] <= 10} {
             puts "Scan trace: [$inst getName] is on no chain"
@@ -154,6 +163,7 @@ foreach inst [$block getInsts] {
 if {$missing > 0} {
     problem "$missing scan flops are on no chain"
 }
+puts "Scan trace: $spares spare flops, none on a chain"
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach bit [array names macro_length] {

@@ -11,4 +11,10 @@ set options {
 if {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK)} {
     lappend options -display_option {Nets/Signal false} -display_option {Nets/Reset false}
 }
+
+# PICTURE_SPARES=1 hides the nets and highlights the spare groups.
+if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)} {
+    lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false} -display_option {Nets/Reset false}
+    select -type Inst -name spare_* -highlight 0
+}
 save_image -resolution 3.5 {*}$options $::env(PICTURE_PNG)

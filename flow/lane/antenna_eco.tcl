@@ -13,6 +13,8 @@ source [file join [file dirname [info script]] .. common fastroute.tcl]
 source [file join [file dirname [info script]] .. common antenna_diodes.tcl]
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] .. common decaps.tcl]
+set decaps [decaps::save]
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -29,6 +31,7 @@ check_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+decaps::restore $decaps
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -18,6 +18,7 @@ export CAP_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/pre_global_route.tcl
 
 # DETAILED ROUTE AND FILL
-# Decap cells placed after routing break Metal1 spacing on this kit, so the
-# gaps take plain fill only.
+# Decaps go into the gaps before detailed routing, because placed after it
+# they break Metal1 spacing. Fill cells take the rest after routing.
+export PRE_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/pre_detail_route.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

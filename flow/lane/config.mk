@@ -70,6 +70,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = 7
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/post_global_place.tcl
+# Spare groups: 2.5% of the placed cell area, all logic within 140 um
+export SPARE_AREA_SHARE = 0.025
+export SPARE_REACH = 140
 export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/repair_setup.tcl
 export TNS_END_PERCENT = 100
 # Placement repairs to a margin, since the tree and the routed wires take some

@@ -59,3 +59,7 @@ foreach iterm [$coef getITerms] {
 utl::info FLW 926 "Buffered $buffered coefficient SRAM pins in their band and moved $ties tie cells beside their pins."
 
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
+
+# SPARES
+source [file join [file dirname [info script]] .. common spares.tcl]
+spares::insert $::env(SPARE_AREA_SHARE) $::env(SPARE_REACH)

@@ -37,6 +37,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 
 # DETAILED ROUTE AND FILL
-# Decap cells placed after routing break Metal1 spacing on this kit.
+# Decaps go into the gaps before detailed routing, because placed after it
+# they break Metal1 spacing. Fill cells take the rest after routing.
+export PRE_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/pre_detail_route.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds $(LANE_GDS)

@@ -76,6 +76,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+# Spare groups: 2.5% of the placed cell area, all logic within 140 um
+export SPARE_AREA_SHARE = 0.025
+export SPARE_REACH = 140
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/lift_cells.tcl
 # Setup repair before legalization keeps a margin for the tree and routing.
 export PLACE_SETUP_MARGIN = 0.2

@@ -103,6 +103,8 @@ read_every_corner $::env(ECO_SPEF)
 report_slack "routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+source [file join [file dirname [info script]] .. common decaps.tcl]
+set decaps [decaps::save]
 remove_fillers
 set before [snapshot]
 
@@ -195,6 +197,7 @@ place_listed_diodes $::env(ANTENNA_PINS) antenna_eco
 move_to_band
 detailed_placement
 check_placement
+decaps::restore $decaps
 global_connect
 
 destroy_touched_wires $before repair

@@ -120,3 +120,62 @@ proc move_readout_datapath {} {
 move_readout_datapath
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
+
+# SPARES
+# The clock trunk takes the north band's three lowest rows, its middle row and
+# its top row at the tree stage, so the groups keep off those rows and the
+# rows beside them.
+proc trunk_rows {} {
+    set block [ord::get_db_block]
+    set lanes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "vattern_lane"} {
+            lappend lanes [$inst getBBox]
+        }
+    }
+    set west [tcl::mathfunc::min {*}[lmap box $lanes {$box xMin}]]
+    set east [tcl::mathfunc::max {*}[lmap box $lanes {$box xMax}]]
+    set north [[lindex $lanes 0] yMax]
+    set band {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $north && [$box xMin] < $west && [$box xMax] > $east} {
+            lappend band [$box yMin]
+        }
+    }
+    set band [lsort -integer $band]
+    set middle [expr {[llength $band] / 2}]
+    set reserved {}
+    foreach index [list 0 1 2 3 [expr {$middle - 1}] $middle [expr {$middle + 1}] end-1 end] {
+        lappend reserved [lindex $band $index]
+    }
+    return $reserved
+}
+
+# The channels between the lanes and the gap west of the SRAMs hold no logic.
+proc channels {} {
+    set block [ord::get_db_block]
+    set lanes {}
+    set srams {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master eq "vattern_lane"} {
+            lappend lanes [$inst getBBox]
+        } elseif {$master eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+            lappend srams [$inst getBBox]
+        }
+    }
+    set lanes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $lanes]
+    set srams [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $srams]
+    set keep_outs {}
+    foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
+        lappend keep_outs [list [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+    }
+    set last [lindex $lanes end]
+    set first [lindex $srams 0]
+    lappend keep_outs [list [$last xMax] [$first yMin] [$first xMin] [$first yMax]]
+    return $keep_outs
+}
+
+source [file join [file dirname [info script]] .. common spares.tcl]
+spares::insert $::env(SPARE_AREA_SHARE) $::env(SPARE_REACH) [trunk_rows] [channels]

@@ -18,7 +18,7 @@ TOP_FLOORPLAN_INPUTS := $(TOP_STAMPS)/size flow/top/macro_place.tcl flow/top/pin
     flow/common/make_tracks.tcl flow/common/fastroute.tcl
 TOP_PLACE_INPUTS := $(TOP_STAMPS)/floorplan flow/top/scan_stitch.tcl flow/top/lift_cells.tcl \
     flow/top/pre_global_place.tcl flow/top/post_global_place.tcl flow/top/scan_enable_tree.tcl \
-    flow/common/corner_rc.tcl
+    flow/common/corner_rc.tcl flow/common/spares.tcl scripts/spare_plan.py
 
 .PHONY: top top-lane-views top-synth top-size top-floorplan top-place
 top: top-place
@@ -76,7 +76,7 @@ top-picture: top-place
 # insertion is real. Their folder is apart from the placement's views.
 LANE_BACKEND_SOURCE ?= 6_final
 TOP_BACKEND_VIEWS := $(TOP_WORK)/lane_views_$(LANE_BACKEND_SOURCE)
-# Fill cells alone: decap cells break Metal1 spacing on this kit.
+# Fill cells after routing. The decaps go in before it (flow/common/decaps.tcl).
 TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 TOP_BACKEND_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/backend.mk \
     WORK_HOME=$(CURDIR)/$(TOP_WORK) NUM_CORES=$(TOP_THREADS) LANE_VIEWS=$(CURDIR)/$(TOP_BACKEND_VIEWS) \
@@ -111,10 +111,10 @@ top-global-route: top-cts
 	$(call run_stage,$(TOP_STAMPS)/global_route,$(TOP_GLOBAL_ROUTE_INPUTS),$(TOP_THREADS),$(TOP_RESULTS)/5_1_grt.odb,\
 	    $(TOP_BACKEND_FLOW) clean_route && $(TOP_BACKEND_FLOW) do-5_1_grt)
 
-TOP_ROUTE_INPUTS := $(TOP_STAMPS)/global_route
+TOP_ROUTE_INPUTS := $(TOP_STAMPS)/global_route flow/common/pre_detail_route.tcl flow/common/decaps.tcl
 TOP_ECO_INPUTS := $(TOP_STAMPS)/route flow/top/eco.tcl flow/top/move_to_band.tcl \
     flow/top/grt_adjust.tcl flow/common/fastroute.tcl flow/top/clock_balance.tcl $(CORNER_RC_SCRIPTS) \
-    flow/common/antenna_diodes.tcl flow/top/antenna_pins.txt scripts/clock_trunk_wires.py
+    flow/common/antenna_diodes.tcl flow/top/antenna_pins.txt scripts/clock_trunk_wires.py flow/common/decaps.tcl
 TOP_FINAL_INPUTS := $(TOP_STAMPS)/eco $(LANE_STAMPS)/final
 
 .PHONY: top-route top-eco top-final

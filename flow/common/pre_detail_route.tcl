@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] decaps.tcl]
+decaps::place
