@@ -92,7 +92,7 @@ LANE_BACKEND_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/lane/ba
 LANE_CTS_INPUTS := $(LANE_STAMPS)/place flow/lane/backend.mk flow/common/post_cts.tcl
 LANE_GLOBAL_ROUTE_INPUTS := $(LANE_STAMPS)/cts flow/lane/pre_global_route.tcl
 LANE_ROUTE_INPUTS := $(LANE_STAMPS)/global_route flow/common/pre_detail_route.tcl flow/common/decaps.tcl
-LANE_ANTENNA_INPUTS := $(LANE_STAMPS)/route flow/lane/antenna_eco.tcl flow/lane/antenna_pins.txt flow/common/decaps.tcl \
+LANE_ANTENNA_INPUTS := $(LANE_STAMPS)/route flow/lane/antenna_eco.tcl flow/lane/antenna_pins.txt flow/common/decaps.tcl flow/common/fill.tcl \
     flow/common/antenna_diodes.tcl flow/common/fastroute.tcl
 LANE_FINAL_INPUTS := $(LANE_STAMPS)/antenna
 LANE_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -485,6 +485,17 @@ check-spares-bad:
 spare-table:
 	SPARE_TABLE=doc/spare_groups.rst SPARE_LANE_DB=$(LANE_RESULTS)/6_final.odb SPARE_TOP_DB=$(TOP_RESULTS)/6_final.odb \
 	    openroad -exit -no_init scripts/spare_table.tcl
+
+# Pictures of each level with its spare groups marked, from one stage's databases
+SPARE_PICTURE_STAGE ?= 6_final
+.PHONY: spare-pictures
+spare-pictures:
+	SHAPES_DB=$(LANE_RESULTS)/$(SPARE_PICTURE_STAGE).odb SHAPES_OUT=$(LANE_WORK)/spare_shapes.txt \
+	    openroad -exit -no_init scripts/spare_shapes.tcl
+	python3 scripts/spare_picture.py $(LANE_WORK)/spare_shapes.txt $(LANE_WORK)/vattern_lane_spares.png
+	SHAPES_DB=$(TOP_RESULTS)/$(SPARE_PICTURE_STAGE).odb SHAPES_OUT=$(TOP_WORK)/spare_shapes.txt \
+	    openroad -exit -no_init scripts/spare_shapes.tcl
+	python3 scripts/spare_picture.py $(TOP_WORK)/spare_shapes.txt $(TOP_WORK)/vattern_top_spares.png
 
 # FLAT TIMING
 # Both levels timed as one netlist, each lane copy with its own SPEF path.

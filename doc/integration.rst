@@ -204,6 +204,25 @@ judge it, so the tie has been confirmed from the RTL. The wrappers also tie
 the BIST port off (``A_BIST_EN`` at 0), so a chip memory BIST cannot reach
 these SRAMs.
 
+Spare cells and decaps
+----------------------
+
+Both levels carry spare groups for metal-only fixes (the specification's
+Spare and decap cells). Each group holds ``inv_2``, ``buf_2``, ``nand2_1``,
+``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``xor2_1``, ``mux2_1`` and one
+``sdfrbpq_1``, with every input on a tie cell of its own group and no output
+connected. A fix takes a spare input off its tie net (``spare_NN_lo0`` to
+``spare_NN_lo2``, ``spare_NN_hi``) and joins it to the logic in metal. The
+spares of a lane are inside the lane's own layout, so a fix that uses one
+changes the lane, and all four copies with it.
+
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill every gap of four
+sites or more. A chip-level ECO that legalizes new cells into a level must
+take them out first and put them back only where no signal wire runs on their
+Metal1.
+
+.. include:: spare_groups.rst
+
 Budgets
 -------
 

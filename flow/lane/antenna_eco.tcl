@@ -40,7 +40,8 @@ dict for {name net} $nets {
 global_route -end_incremental -allow_congestion
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc [file rootname $::env(ANTENNA_OUT)]_drc.rpt
 check_antennas -report_file [file rootname $::env(ANTENNA_OUT)]_antennas.log
-filler_placement $::env(FILL_CELLS)
+source [file join [file dirname [info script]] .. common fill.tcl]
+fill_gaps $::env(FILL_CELLS)
 global_connect
 check_placement
 write_db $::env(ANTENNA_OUT)

@@ -103,10 +103,11 @@ read_every_corner $::env(ECO_SPEF)
 report_slack "routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# The snapshot comes first, so that the decaps put back count as untouched.
 source [file join [file dirname [info script]] .. common decaps.tcl]
+set before [snapshot]
 set decaps [decaps::save]
 remove_fillers
-set before [snapshot]
 
 global_route -start_incremental
 source [file join [file dirname [info script]] move_to_band.tcl]
@@ -321,7 +322,8 @@ if {$antenna_nets > 0} {
     repair_trunk antennas $route_args
 }
 check_antennas -report_file [file rootname $::env(ECO_OUT)]_antennas.log
-filler_placement $::env(FILL_CELLS)
+source [file join [file dirname [info script]] .. common fill.tcl]
+fill_gaps $::env(FILL_CELLS)
 global_connect
 check_placement
 

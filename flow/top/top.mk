@@ -114,7 +114,7 @@ top-global-route: top-cts
 TOP_ROUTE_INPUTS := $(TOP_STAMPS)/global_route flow/common/pre_detail_route.tcl flow/common/decaps.tcl
 TOP_ECO_INPUTS := $(TOP_STAMPS)/route flow/top/eco.tcl flow/top/move_to_band.tcl \
     flow/top/grt_adjust.tcl flow/common/fastroute.tcl flow/top/clock_balance.tcl $(CORNER_RC_SCRIPTS) \
-    flow/common/antenna_diodes.tcl flow/top/antenna_pins.txt scripts/clock_trunk_wires.py flow/common/decaps.tcl
+    flow/common/antenna_diodes.tcl flow/top/antenna_pins.txt scripts/clock_trunk_wires.py flow/common/decaps.tcl flow/common/fill.tcl
 TOP_FINAL_INPUTS := $(TOP_STAMPS)/eco $(LANE_STAMPS)/final
 
 .PHONY: top-route top-eco top-final
