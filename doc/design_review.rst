@@ -492,7 +492,8 @@ shown.
        the band, the tree and the clock balance place cells where global
        placement left none.
      - serious
-     - Row points within 60 um of a placed cell count as logic. The 78 groups
+     - Row points within 60 um of a placed logic cell count as logic, tie
+       cells aside, and the lane channels hold no group. The 67 groups
        planned so reach every cell of that final layout within 140.5 um.
      - Own check ``top-check-spares`` of the release run
    * - P3
@@ -510,7 +511,7 @@ shown.
        the APB register file and needs groups out to 324 um. A lane fix with
        four XOR gates reaches 177 um.
      - minor
-     - None. The top's group count is already set by the reach, at 5.6% of
+     - None. The top's group count is already set by the reach, at 4.8% of
        its final cells. The APB logic runs on ``pclk`` (40 ns), which allows
        330 um wires. The specification states what each region offers.
      - Specification (Spare and decap cells)

@@ -642,7 +642,7 @@ Both levels carry spare gates for metal-only fixes after tapeout, and decap
 cells in the rows' gaps. Neither changes the function.
 
 Spare group
-  A group is 17 cells in three rows, 16.8 um wide and 11.34 um tall
+  A group is 13 cells in three rows, 16.8 um wide and 11.34 um tall
   (174.2 um2). A fix takes a spare's input off its tie net and joins it to the
   logic with metal only.
 
@@ -672,11 +672,12 @@ Spare group
   lane's own for the lane). Its scan pins stay tied, so it stays outside the
   chains.
 
-  A group offers eight gates and one flop. Around the APB register file in
-  the east region, four groups lie within 200 um and nineteen within 330 um,
-  so a 30-gate fix there uses wires of up to 330 um, which ``pclk``'s 40 ns
-  period allows. In the lane, three groups lie within 150 um of any point of
-  the logic band.
+  A group offers eight gates and one flop. In the routed top of run
+  ``spares-1``, four groups lie within 200 um of the middle of the APB slave
+  and of the register file, and eight to nine within 330 um, so a 30-gate fix
+  there uses wires of up to 330 um, which ``pclk``'s 40 ns period allows. In
+  the lane, three groups lie within 150 um of the middle of the unfolding
+  stage and ten within 330 um.
 
 Count and pitch
   The count is 2.5% of the standard-cell area at global placement, over the
@@ -694,10 +695,11 @@ Count and pitch
     gave 48 groups at a 135 um pitch (8,361 um2, 2.6% of the cells then),
     over the main logic band and the coefficient band.
   * Top: the reach binds, because the logic lies in strips around the lanes
-    (the west strip, the north band, the lane channels at the lane pins, the
-    pin channels beside the latency SRAMs and the east region). On the same
-    placement it gave 78 groups (13,586 um2, 6.6% of the cells then, 5.6% of
-    the final cells). The groups keep off the north band's three lowest rows,
+    (the west strip, the north band, the pin channels beside the latency SRAMs
+    and the east region). On the same placement it gave 67 groups
+    (11,670 um2, 5.7% of the cells then, 4.8% of the final cells). The lane
+    channels and the gap west of the SRAMs carry only straight hops and tie
+    cells, so they hold no group, and tie cells are not counted as logic. The groups keep off the north band's three lowest rows,
     its middle row and its top row, with the rows beside them, where the clock
     trunk places its stations at the tree stage.
 
@@ -723,7 +725,8 @@ Decap cells
   stage remove the fill and the decaps with ``remove_fillers``, and put each
   decap back where its sites are still free once their own cells are legal.
   Those places held decaps in the first detailed route, so no signal wire
-  uses their Metal1. Each level's decap area is given in its run record.
+  uses their Metal1. In run ``spares-1`` the lane took 25,307 decaps
+  (301,230 um2) and the top 40,539 (501,754 um2).
 
 Checks
   Two scripts of ``make signoff`` hold the spares on the final layout: every

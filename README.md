@@ -268,6 +268,7 @@ These cover what `signoff` does not measure.
 | `scripts/top_only_gds.py` | the top's GDS without the lane's layout: lane cell kept empty and placed, no lane-only cell left, one top cell | the lane's own GDS given as the assembled layout (`make top-only-gds-bad`) |
 | `scripts/flat_timing.sh`, `scripts/bus_segments.tcl` | both levels timed flat with each lane's SPEF under its instance, both corners and modes on sign-off's RC (capacitance x1.12 slow, x0.88 fast); setup slack of every station-to-station bus segment; no unconstrained endpoint | a lane SPEF with one net renamed (`make flat-timing-bad`); constraints without the reset pins' bound (`make flat-timing-unconstrained-bad`) |
 | `scripts/clock_insertion.tcl` | clock arrival (minimum, maximum, mean) and skew at the register clock pins of each clock, all registers and those on port paths, and the top's arrival at each lane's clock pin, both corners on sign-off RC | a run without SPEF and one with the clock cut from its registers (`make clock-insertion-bad`) |
+| `scripts/check_spares.tcl` | every spare of the placed database in the final layout with its master, place, orientation, status and tie nets; every logic cell (tie cells aside) within 150 um (Manhattan, centre to group centre) of a spare group | a copy with one spare moved by a site, and a reach of 50 um (`make check-spares-bad`) |
 | `scripts/clock_trunk_wires.py` | every routed wire of the top's clock trunk on its rule: Metal4 and Metal5 segments at the rule's double width, the three band nets at least 80% on Metal5 | the top after the clock tree, whose trunk has no wire yet (`make clock-trunk-wires-bad`) |
 
 The kit's own TM2.bR rule in its DRC deck reported nothing on the bad layout
