@@ -531,6 +531,29 @@ shown.
      - Run ``spares-1`` (FLW-0961 and FLW-0962 in the stage logs), sign-off
        ``drc`` of the release
 
+A seventh fault came from sign-off of the first run, not from the reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P7
+     - In the lane of ``spares-1``, sign-off's ``electrical`` found two SRAM
+       data inputs at 0.629 and 0.613 ns of slew (limit 0.595 ns) and one
+       data output at 75.5 fF (limit 64 fF). The scan stitch had linked the
+       registers at those pins to registers across an SRAM, and the spare
+       group 30 um above taps B took the place of the output's buffer.
+     - serious
+     - After the stitch, every SRAM pin whose net reaches more than 100 um
+       gets a buffer beside it (104 pins). The groups keep 40 um from the
+       taps SRAMs' pin edges and 20 um from the coefficient SRAM's.
+     - Sign-off ``electrical`` of the release run
+
 The other cases showed no fault. No tie cell drives more than eight pins.
 Every ``remove_buffers`` call after the spares are inserted has a list of
 names. FIRM cells count as fixed for the lift, the band moves and the

@@ -571,6 +571,9 @@ Lane
   long bus crosses them. The height follows from 52% starting utilization of
   the first synthesis. Halos are set by the floorplan script, because the
   platform's 40 um default does not fit the 50 um band or the side gaps.
+  After the scan stitch, every SRAM pin whose net reaches a cell more than
+  100 um away gets a buffer beside it, because a scan hop across an SRAM on
+  the pin's net breaks the SRAM's slew or load limit.
 
 Top
   A 3:1 strip with west and east as the short edges. A west strip of 40 um
@@ -699,7 +702,11 @@ Count and pitch
     and the east region). On the same placement it gave 67 groups
     (11,670 um2, 5.7% of the cells then, 4.8% of the final cells). The lane
     channels and the gap west of the SRAMs carry only straight hops and tie
-    cells, so they hold no group, and tie cells are not counted as logic. The groups keep off the north band's three lowest rows,
+    cells, so they hold no group, and tie cells are not counted as logic.
+
+  In the lane the groups keep 40 um from the pin edges of the taps SRAMs and
+  20 um from that of the coefficient SRAM, where the registers, buffers and
+  hold cells of the SRAM nets stand. The groups keep off the north band's three lowest rows,
     its middle row and its top row, with the rows beside them, where the clock
     trunk places its stations at the tree stage.
 

@@ -316,3 +316,21 @@ tree, so it is left out of placement rows. Area is the die.
      - 0
      - 0 (sign-off ``drc``)
      - 1.086 / 5.850
+   * - ``spares-1``
+     - lane
+     - GDS with spare groups and decaps; sign-off fails ``electrical`` (two SRAM inputs over their slew limit, one output over its load) and ``record``
+     - +0.607 (sign-off)
+     - 0
+     - +0.265 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 1.086
+   * - ``spares-1``
+     - top
+     - GDS with spare groups and decaps, on the lane views of ``release-2``; sign-off fails ``record`` only (cell area +4.6%)
+     - +0.312 (sign-off)
+     - 0
+     - +0.065 fast (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 5.850

@@ -68,6 +68,29 @@ Failures on the way
   exactly the spare flops whose clock and scan enable sit on a spare tie net,
   and still fail on any other.
 
+Sign-off
+--------
+
+``signoff run`` on both levels of the dev builds. The top passed every
+check but ``record``, whose cell area rose 4.6% with the spares (SIGNOFF
+FAIL on that item alone). The lane failed ``electrical`` and ``record``::
+
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst u_taps_b.u_macro/A_DIN[40] 0.6288 ns (at most 0.5952), u_coef.u_macro/A_DIN[31] 0.6125 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_taps_b.u_macro/A_DOUT[1] 75.49 fF (at most 64)
+    fail setup_slack_ns: 0.60661, recorded as 0.83823 (within 0.166)
+
+The registers at both inputs stand where they did in ``release-2``, but the
+scan stitch links each to the next register of its chain across an SRAM
+(``write_register[1].value[40]`` in the logic band to
+``write_register[2].value[40]`` in the coefficient band), and that wire hangs
+on the SRAM pin's net. In ``release-2`` the same nets passed by a small
+margin. ``A_DOUT[1]`` had a buffer 30 um above taps B in ``release-2``, where
+``spare_06`` now stands, and drove its register 180 um away directly. The
+flow now buffers every SRAM pin whose net reaches more than 100 um after the
+stitch (104 pins in the lane), and the lane's groups keep 40 um from the taps
+SRAMs' pin edges (review P7). ``drc`` and ``lvs`` passed on both levels, with
+the decaps placed before detailed routing.
+
 Figures
 -------
 
@@ -95,3 +118,9 @@ Figures
    * - Utilization after placement (own script)
      - 57.20%
      - 56.97%
+   * - Setup / hold at sign-off
+     - +0.607 / +0.265 ns
+     - +0.312 / +0.065 ns
+   * - Power on the workload (sign-off)
+     - 32.49 mW
+     - 146.49 mW
