@@ -495,7 +495,8 @@ shown.
      - Row points within 60 um of a placed logic cell count as logic, tie
        cells aside, and the lane channels hold no group. The 67 groups
        planned so reach every cell of that final layout within 140.5 um.
-     - Own check ``top-check-spares`` of the release run
+     - Own check ``top-check-spares`` of ``spares-1`` (140.5 um) and of
+       ``release-3``
    * - P3
      - The trunk puts its sink-group taps on the band's rows 0 to 2, but the
        groups kept off rows 0 and 1 only. A group under
@@ -529,7 +530,7 @@ shown.
      - serious
      - Both levels place the decaps in the hook before detailed routing.
      - Run ``spares-1`` (FLW-0961 and FLW-0962 in the stage logs), sign-off
-       ``drc`` of the release
+       ``drc`` of both levels in ``spares-1`` and ``release-3`` (pass)
 
 A seventh fault came from sign-off of the first run, not from the reading.
 
@@ -552,7 +553,7 @@ A seventh fault came from sign-off of the first run, not from the reading.
      - After the stitch, every SRAM pin whose net reaches more than 100 um
        gets a buffer beside it (104 pins). The groups keep 40 um from the
        taps SRAMs' pin edges and 20 um from the coefficient SRAM's.
-     - Sign-off ``electrical`` of the release run
+     - Sign-off ``electrical`` of the lane in ``release-3`` (pass)
 
 The other cases showed no fault. No tie cell drives more than eight pins.
 Every ``remove_buffers`` call after the spares are inserted has a list of

@@ -334,3 +334,12 @@ tree, so it is left out of placement rows. Area is the die.
      - 0
      - 0 (sign-off ``drc``)
      - 5.850
+   * - ``release-3``
+     - both
+     - release 1.2 candidate: ``make signoff`` from a clean checkout of ``2b510dc``; lane SIGNOFF PASS (and ``--release``), top SIGNOFF FAIL on ``electrical`` (one net at 2.85 ns of slew) and ``antenna`` (one net at 237); 474 hold delay cells at the top
+     - lane +0.680, top +0.326 (sign-off)
+     - 0
+     - lane +0.264, top +0.063 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 1.086 / 5.850

@@ -16,6 +16,43 @@ The assembled block after routing (run `release-2`, release 1.1): the west
 strip, the four lanes, the clock trunk along the north band, and the east
 region with the three latency SRAMs turned and their pin channels.
 
+## Release 1.2 candidate (not signed off)
+
+Release 1.2 adds spare groups for metal-only fixes and decap cells at both
+levels, and nothing of the function (the specification's Spare and decap
+cells, review P1 to P7). Its candidate, run `release-3`
+(`runs/release-3.rst`), is `make -k signoff SIGNOFF_ARGS=--record` from a
+clean checkout of commit `2b510dc`. The lane gives SIGNOFF PASS, also under
+`signoff run --release`. The top gives SIGNOFF FAIL on two nets, so release
+1.1 stays the signed-off release:
+
+- `electrical`: `u_latency_buffer.bank[2].read` at 2.85 ns of slew against
+  2.51 ns, a net that crosses SRAM 1 on TopMetal1 and that the ECO's repair
+  left;
+- `antenna`: `u_readout.entry[5].event_value[18]` at a ratio of 237 on
+  Metal2 at the scan output buffer of chain 5.
+
+Both are in `signoff/pending`, as is the hold delay cell count.
+
+| Figure (slow corner, sign-off RC) | Release 1.1 (`release-2`) | Candidate (`release-3`) | Target |
+|---|---|---|---|
+| spare cells, lane | none | 48 groups, 624 cells, 8,361 um2 (2.0% of the cells), farthest logic cell 134.1 um | about 2%, every logic cell within 150 um |
+| spare cells, top | none | 68 groups, 884 cells, 11,844 um2 (4.4%; the reach sets the count) | about 2%, every logic cell within 150 um |
+| decap cells placed before detailed routing | none | lane 25,148 (299,505 um2), top 40,537 (501,299 um2) | every gap that fits one |
+| setup / hold at sign-off, lane | +0.838 / +0.181 ns | +0.680 / +0.264 ns | at least +0.100 / +0.050 |
+| setup / hold at sign-off, top | +0.200 / +0.078 ns | +0.326 / +0.063 ns | at least +0.100 / +0.050 |
+| top `clk` registers, mean | 2.114 ns | 2.165 ns | at most 3.0 |
+| hold delay cells at the top | 357 | 474: missed | at most 400 |
+| power on the workload | lane 32.67 mW, top 146.55 mW | lane 32.71 mW, top 146.06 mW | at most 1% above release 1.1 |
+| die area, outline, pins | as locked | unchanged | unchanged |
+| both levels | SIGNOFF PASS | lane PASS, top FAIL (two nets) | SIGNOFF PASS, `--release` PASS |
+
+The first run of the plan (`spares-1`, `runs/spares-1.rst`) found the
+faults that the plan's review did not: decap-only filler placement cannot
+close every gap, the fill after the ECO covered the decaps that it had put
+back, and scan hops across an SRAM on SRAM pin nets broke the SRAMs' slew
+and load limits. Each is fixed in the flow of `release-3`.
+
 ## Release 1.1
 
 Release 1.1 is commit `8f67298`, built by run `release-2`
@@ -146,7 +183,16 @@ Closed:
 - The two unexplained figures of `release-1` (review C12, C13), fixed in the
   flow of release 1.1.
 
-Open (none of these is a sign-off item):
+- Spare groups and decap cells at both levels, with their checks
+  (`scripts/check_spares.tcl`) and the table of groups in the integration
+  notes (release 1.2 candidate, `release-3`).
+
+Open:
+
+- The release 1.2 candidate's top fails sign-off on one net's slew and one
+  net's antenna ratio, and has 474 hold delay cells against 400
+  (`signoff/pending`, `runs/release-3.rst`). Release 1.1 is the signed-off
+  release.
 
 - Flat setup +0.144 ns against release 1.0's +0.232 ns (`signoff/pending`,
   `flat_setup`, with its cause and three attempts; `runs/top-eco-skew-1.rst`).
@@ -186,8 +232,8 @@ It rebuilds both levels to GDS from the committed files, runs `signoff run`
 on the lane and then on the top (whose `levels` check needs the lane's
 passing run), and the own checks on the final layouts: scan shift, reset
 simulation, channel latency on the RTL and on the routed netlists, TopMetal2
-spacing, utilization, clock insertion, flat timing with the bus segments and
-the stricter antenna deck. `SIGNOFF_ARGS=--record` writes the sign-off
+spacing, utilization, clock insertion, flat timing with the bus segments,
+the stricter antenna deck and the spares' place and reach. `SIGNOFF_ARGS=--record` writes the sign-off
 figures to `runs/signoff.csv`. From a clean checkout it took 2 h 45 min on
 this machine (run `release-2`; 2 h 29 min for `release-1`).
 
@@ -230,11 +276,22 @@ antenna round in which the repaired nets get global routes of their own.
 `make top-only-gds` writes the top's own GDS, with the lane cells left
 empty, beside the assembled one.
 
+Both levels carry spare groups for metal-only fixes and decap cells
+(release 1.2, the specification's Spare and decap cells). The groups are
+placed after global placement and scan stitching (`flow/common/spares.tcl`,
+`scripts/spare_plan.py`), fixed and kept from repair. The decaps fill every
+gap of four sites or more before detailed routing (`flow/common/decaps.tcl`),
+and the ECO and the lane's antenna stage put them back after their own
+legalization. `make spare-table` writes the table of groups in the
+integration notes from the final layouts, and `make spare-pictures` a
+picture of each level with its groups marked.
+
 Other targets: `make lane-final`, `make top-final`, `make top-timing`,
 `make flat-timing`, `make bus-segments`, `make latency-report`,
 `make latency-gate`, `make antenna-strict-lane`, `make antenna-strict-top`,
 `make lane-picture`, `make top-picture`, `make top-clock-picture`,
-`make top-clock-trunk-wires`. Each flow stage reruns only when the content
+`make top-clock-trunk-wires`, `make lane-check-spares`,
+`make top-check-spares`. Each flow stage reruns only when the content
 of its inputs changes, and every flow stage takes its thread count from the
 Makefile (6 for the lane, 8 for the top), because a run repeats exactly
 only at a fixed count.
