@@ -82,7 +82,7 @@ Targets of release 1.2
    * - spare cells, top
      - none
      - 68 groups (884 cells, 11,844 um2, 4.4% of the final cells), farthest
-       logic cell given by the own check below
+       logic cell 140.9 um
      - about 2%, every logic cell within 150 um
    * - decaps placed before detailed routing
      - none
@@ -117,6 +117,18 @@ Targets of release 1.2
      - SIGNOFF PASS
      - lane PASS, top FAIL (two nets)
      - SIGNOFF PASS, ``--release`` PASS
+
+Own checks
+----------
+
+``scripts/check_spares.tcl`` on both levels (run on this build's databases
+by hand, beside the final checks of ``make signoff``): lane 624 of 624
+spares kept, farthest of 25,082 logic cells 134.1 um (``input2497``); top
+884 of 884 kept, farthest of 9,826 logic cells 140.9 um
+(``clkbuf_3_0__f_u_regs.response_clk``). Both pass. The scan shift
+simulation passed on both placed levels (7 chains, 554 cycles; 8 chains,
+1,755 cycles). The other final checks were still running when this record
+was written.
 
 Hold delay cells
 ----------------

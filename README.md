@@ -37,7 +37,7 @@ Both are in `signoff/pending`, as is the hold delay cell count.
 | Figure (slow corner, sign-off RC) | Release 1.1 (`release-2`) | Candidate (`release-3`) | Target |
 |---|---|---|---|
 | spare cells, lane | none | 48 groups, 624 cells, 8,361 um2 (2.0% of the cells), farthest logic cell 134.1 um | about 2%, every logic cell within 150 um |
-| spare cells, top | none | 68 groups, 884 cells, 11,844 um2 (4.4%; the reach sets the count) | about 2%, every logic cell within 150 um |
+| spare cells, top | none | 68 groups, 884 cells, 11,844 um2 (4.4%; the reach sets the count), farthest logic cell 140.9 um | about 2%, every logic cell within 150 um |
 | decap cells placed before detailed routing | none | lane 25,148 (299,505 um2), top 40,537 (501,299 um2) | every gap that fits one |
 | setup / hold at sign-off, lane | +0.838 / +0.181 ns | +0.680 / +0.264 ns | at least +0.100 / +0.050 |
 | setup / hold at sign-off, top | +0.200 / +0.078 ns | +0.326 / +0.063 ns | at least +0.100 / +0.050 |
