@@ -554,6 +554,38 @@ A seventh fault came from sign-off of the first run, not from the reading.
        gets a buffer beside it (104 pins). The groups keep 40 um from the
        taps SRAMs' pin edges and 20 um from the coefficient SRAM's.
      - Sign-off ``electrical`` of the lane in ``release-3`` (pass)
+   * - P8
+     - In the top of ``release-3``, sign-off's ``electrical`` found one net
+       at 2.85 ns of slew (limit 2.51 ns): a ``nor4_2`` in the latency
+       buffer drove loads in the pin channels on both sides of SRAM 1. The
+       net was over on the routed database, and the ECO's repair, held to
+       the cell's footprint, had no larger cell.
+     - serious
+     - The ECO puts a ``buf_8`` beside the driver of each net that its
+       repair leaves over a slew or capacitance limit.
+     - ``eco-limits-1``: ECO on a copy of ``release-3``'s routed top;
+       sign-off ``electrical`` pass
+   * - P9
+     - In the top of ``release-3``, sign-off's ``antenna`` found one net at
+       a ratio of 237 on Metal2 at ``scan_out_buffer5/A`` (limit 200). The
+       ECO's check after routing had found it too, but its antenna round ran
+       the global router's repair, which put the diode far from the pin.
+     - serious
+     - Up to three antenna rounds in the ECO, each with a diode beside every
+       pin that the router's check on the detailed routes names.
+     - ``eco-limits-1``: sign-off ``antenna`` pass after one round
+   * - P10
+     - The top of ``release-3`` carried 474 hold delay cells (target 400).
+       The clock balance on the global routes raised the clock gates of
+       readout frame buffers 0 and 1, whose registers take their data
+       straight from the latency buffer's data registers, and those stay
+       early with the SRAMs on their branch. The hold repair then put 101
+       delay cells on those data inputs.
+     - minor
+     - The balance on the global routes, as the ECO's already did, raises
+       no branch beyond the hold margin of the registers below it.
+     - ``hold-balance-1``: 8 delay cells from the hold repair on the global
+       routes (201 before), 281 in all at that stage
 
 The other cases showed no fault. No tie cell drives more than eight pins.
 Every ``remove_buffers`` call after the spares are inserted has a list of

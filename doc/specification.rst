@@ -495,7 +495,11 @@ about 2.2 ns after ``clk``. The top's leaf trees are shallower, so the top's
 registers are balanced to the lanes' register arrival: the mean of the four
 lane pins' arrival plus the view's insertion. Early registers are raised by
 ``sg13g2_buf_4`` stages, placed in front of the highest cell whose whole
-subtree is early. Free registers and clock gates hang on taps of their own,
+subtree is early, as far as the hold margin of the registers below allows
+(0.1 ns on the global routes, 0.05 ns in the ECO): the latency buffer's data
+registers, held early with the SRAMs on their branch, feed the readout's
+frame buffers directly, and raising those alone took 101 delay cells in run
+release-3. Free registers and clock gates hang on taps of their own,
 so that a whole group is raised at its tap rather than leaf by leaf. The
 latency SRAMs are clocked from their own tap at 1.11 ns, about 1.1 ns ahead
 of the registers (2.22 ns mean) at the slow corner, which their read path

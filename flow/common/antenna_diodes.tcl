@@ -15,8 +15,6 @@
 # below a bottom edge), and the legalizer moves it to the nearest free site.
 proc place_listed_diodes {list_file prefix} {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set diode [[ord::get_db] findMaster sg13g2_antennanp]
     set nets {}
     set count 0
     set file [open $list_file]
@@ -38,26 +36,8 @@ proc place_listed_diodes {list_file prefix} {
         if {$net eq "NULL"} {
             error "antenna list $list_file: $inst_name/$pin_name is not connected"
         }
-        set pin [$iterm getBBox]
-        set macro [$inst getBBox]
-        set x [$pin xMin]
-        if {abs([$pin yMax] - [$macro yMax]) < $dbu} {
-            set y [expr {[$macro yMax] + 5 * $dbu}]
-        } elseif {abs([$pin yMin] - [$macro yMin]) < $dbu} {
-            set y [expr {[$macro yMin] - 9 * $dbu}]
-        } elseif {abs([$pin xMax] - [$macro xMax]) < $dbu} {
-            set x [expr {[$macro xMax] + 5 * $dbu}]
-            set y [$pin yMin]
-        } else {
-            set x [expr {[$macro xMin] - 7 * $dbu}]
-            set y [$pin yMin]
-        }
-        set inst [odb::dbInst_create $block $diode ${prefix}_$count]
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $net
+        place_diode $iterm ${prefix}_$count
         dict set nets [$net getName] $net
-        utl::info FLW 950 "Antenna diode ${prefix}_$count beside $inst_name/$pin_name on net [$net getName]."
         incr count
     }
     close $file
@@ -65,4 +45,78 @@ proc place_listed_diodes {list_file prefix} {
         error "antenna list $list_file: no pin listed"
     }
     return $nets
+}
+
+# One diode beside one pin, on its net. Beside a block (an SRAM or a lane)
+# it stands outside the edge that holds the pin; beside a standard cell it
+# stands on the pin, and the legalizer moves it to the nearest free site.
+proc place_diode {iterm name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    set pin [$iterm getBBox]
+    set x [$pin xMin]
+    set y [$pin yMin]
+    if {[[$inst getMaster] isBlock]} {
+        set macro [$inst getBBox]
+        if {abs([$pin yMax] - [$macro yMax]) < $dbu} {
+            set y [expr {[$macro yMax] + 5 * $dbu}]
+        } elseif {abs([$pin yMin] - [$macro yMin]) < $dbu} {
+            set y [expr {[$macro yMin] - 9 * $dbu}]
+        } elseif {abs([$pin xMax] - [$macro xMax]) < $dbu} {
+            set x [expr {[$macro xMax] + 5 * $dbu}]
+        } else {
+            set x [expr {[$macro xMin] - 7 * $dbu}]
+        }
+    } else {
+        set y [[$inst getBBox] yMin]
+    }
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] $name]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    utl::info FLW 950 "Antenna diode $name beside [$inst getName]/[[$iterm getMTerm] getName] on net [$net getName]."
+    return $diode
+}
+
+# The pins that the router's antenna check (check_antennas -report_file)
+# names under a rule that it finds violated. A report that names a
+# violation without a pin is an error.
+proc antenna_report_pins {report_file} {
+    set block [ord::get_db_block]
+    set file [open $report_file]
+    set pins {}
+    set pin ""
+    set violations 0
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*Net:\s} $line]} {
+            set pin ""
+        } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+        } elseif {[string match "*(VIOLATED)*" $line]} {
+            incr violations
+            if {$pin eq ""} {
+                close $file
+                error "antenna report $report_file: a violation without a pin"
+            }
+            if {$pin ni $pins} {
+                lappend pins $pin
+            }
+        }
+    }
+    close $file
+    set iterms {}
+    foreach pin $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "antenna report $report_file: no instance for $pin"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "antenna report $report_file: no connected pin $pin"
+        }
+        lappend iterms $iterm
+    }
+    return $iterms
 }

@@ -167,6 +167,50 @@ clock_balance::run $::env(TOP_LANE_VIEWS)/vattern_lane_slow.lib 0.9 0.11 0.1 1 k
 # on ro_ready where sign-off, with the new mean, read -0.037 ns.
 source $::env(TOP_SDC)
 
+# A net that stays over its slew or capacitance limit gets a buffer beside
+# its driver, which then drives only that buffer. In run release-3 a nor4_2
+# drove a net through the pin channels on both sides of an SRAM (2.85 ns of
+# slew against 2.51); it was over the limit on the routed database, and the
+# repair above left it, since no larger cell has the footprint.
+proc buffer_limit_violators {buffer_cell} {
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [utl::teeStringEnd]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set nets {}
+    foreach line [split $report \n] {
+        if {![string match "*(VIOLATED)*" $line]} continue
+        if {![regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+ \(VIOLATED\)$} $line -> name]} {
+            error "ECO: unread line of the limit report: $line"
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            error "ECO: no single pin $name in the limit report"
+        }
+        set net [get_nets -of_objects $pin]
+        dict set nets [get_full_name $net] $net
+    }
+    set count 0
+    dict for {name net} $nets {
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1} {
+            utl::warn FLW 948 "ECO: net $name over a limit has [llength $drivers] drivers; left as it is."
+            continue
+        }
+        set inst [[sta::sta_to_db_pin $drivers] getInst]
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+            utl::warn FLW 948 "ECO: net $name over a limit is driven by [$inst getName]; left as it is."
+            continue
+        }
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $buffer_cell -net $net \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_limit_buffer
+        incr count
+    }
+    utl::info FLW 949 "ECO: $count nets over their slew or capacitance limit buffered at the driver."
+}
+
 # REPAIR ON EXTRACTED PARASITICS
 # A net that the repair creates or reconnects has no extracted parasitics
 # and is timed without wire, so buffering looks better here than it routes:
@@ -175,6 +219,7 @@ source $::env(TOP_SDC)
 # and its parasitics; load and slew limits by the flow's repair, which
 # resizes first and buffers only what sizing cannot mend.
 repair_design -match_cell_footprint
+buffer_limit_violators sg13g2_buf_8
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -match_cell_footprint \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
 report_slack "sized"
@@ -307,21 +352,40 @@ repair_trunk repair $route_args
 # kept the guides of their old route. Here every net that the diodes or
 # their legalization touch loses its wires and gets a global route of its
 # own before the detailed router runs again.
-set antenna_nets [check_antennas]
-utl::info FLW 945 "ECO: $antenna_nets nets over the antenna ratio after the detailed route."
-if {$antenna_nets > 0} {
+#
+# In run release-3 that round ran the global router's repair_antennas, which
+# judges the global routes: it put a diode on the one net over the ratio
+# (237 on Metal2 at scan_out_buffer5/A) far from the pin, and the net stayed
+# over. Each round now puts a diode beside every pin that the check on the
+# detailed routes names, up to three rounds.
+for {set round 0} {$round < 3} {incr round} {
+    set report [file rootname $::env(ECO_OUT)]_antennas_$round.log
+    set antenna_nets [check_antennas -report_file $report]
+    utl::info FLW 945 "ECO: $antenna_nets nets over the antenna ratio after detailed route $round."
+    if {$antenna_nets == 0} break
+    set pins [antenna_report_pins $report]
+    if {![llength $pins]} {
+        error "ECO: $antenna_nets nets over the antenna ratio, and no pin in $report"
+    }
     set before_diodes [snapshot]
     global_route -start_incremental
-    repair_antennas -ratio_margin 10
+    set count 0
+    foreach iterm $pins {
+        place_diode $iterm antenna_eco_r${round}_$count
+        incr count
+    }
     detailed_placement
     check_placement
     global_connect
-    destroy_touched_wires $before_diodes antennas
+    destroy_touched_wires $before_diodes antennas_$round
     global_route -end_incremental -allow_congestion
     route_with_retry $route_args
-    repair_trunk antennas $route_args
+    repair_trunk antennas_$round $route_args
 }
-check_antennas -report_file [file rootname $::env(ECO_OUT)]_antennas.log
+set antenna_nets [check_antennas -report_file [file rootname $::env(ECO_OUT)]_antennas.log]
+if {$antenna_nets > 0} {
+    utl::warn FLW 951 "ECO: $antenna_nets nets stay over the antenna ratio after three rounds of diodes."
+}
 source [file join [file dirname [info script]] .. common fill.tcl]
 fill_gaps $::env(FILL_CELLS)
 global_connect

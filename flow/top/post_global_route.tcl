@@ -16,7 +16,14 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 global_route -start_incremental
 estimate_parasitics -placement
 clock_balance::buffer_far_sinks 300.0
-clock_balance::run $::env(TOP_LANE_SLOW_LIB) 0.9 0.11 0.1 1 global_routing
+# No register's data input is pushed below the hold margin, as in the ECO's
+# balance. In run release-3 this round put a buffer in front of the clock
+# gates of readout frame buffers 0 and 1, whose registers take their data
+# straight from the latency buffer's data registers, held early with the
+# SRAMs on their branch; the hold repair below then put 101 delay cells on
+# those data inputs and 201 in all, against 68 in run release-2.
+clock_balance::run $::env(TOP_LANE_SLOW_LIB) 0.9 0.11 0.1 1 global_routing \
+    [list $::env(HOLD_SLACK_MARGIN) 0.06]
 move_to_band
 detailed_placement
 check_placement

@@ -269,10 +269,13 @@ the SRAM gates that the stricter antenna deck listed over 200 on
 
 The top's back end ends with a scripted ECO on the routed database
 (`make top-eco`, `flow/top/eco.tcl`): parasitics extracted in a session of
-their own, the clock balanced on them, setup repaired by sizing, useful skew
-at failing registers, hold repair with clock reconvergence pessimism removed
-as sign-off removes it, incremental global and detailed routing, and an
-antenna round in which the repaired nets get global routes of their own.
+their own, the clock balanced on them, a buffer beside the driver of each
+net that the repair leaves over its slew or capacitance limit, setup
+repaired by sizing, useful skew at failing registers, hold repair with clock
+reconvergence pessimism removed as sign-off removes it, incremental global
+and detailed routing, and up to three antenna rounds, each of which puts a
+diode beside every pin that the router's check on the detailed routes names
+and routes those nets again.
 `make top-only-gds` writes the top's own GDS, with the lane cells left
 empty, beside the assembled one.
 
