@@ -343,3 +343,12 @@ tree, so it is left out of placement rows. Area is the die.
      - 0
      - 0 (sign-off ``drc``)
      - 1.086 / 5.850
+   * - ``eco-limits-1``
+     - top
+     - the ECO of ``b3eabac`` on ``release-3``'s routed top, to GDS; sign-off ``electrical`` and ``antenna`` pass (DRC, LVS and power not run)
+     - +0.327 (sign-off)
+     - 0
+     - +0.063 fast (sign-off)
+     - 0
+     - not run
+     - 5.850
