@@ -352,3 +352,12 @@ tree, so it is left out of placement rows. Area is the die.
      - 0
      - not run
      - 5.850
+   * - ``hold-balance-1``
+     - top
+     - ``release-3``'s top from its tree with ``b3eabac``'s balance and ECO, to GDS; 281 hold delay cells (474 before); sign-off timing, clocks, electrical and antenna pass (DRC, LVS and power not run)
+     - +0.326 (sign-off)
+     - 0
+     - +0.061 fast (sign-off)
+     - 0
+     - not run
+     - 5.850
