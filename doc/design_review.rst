@@ -564,7 +564,7 @@ A seventh fault came from sign-off of the first run, not from the reading.
      - The ECO puts a ``buf_8`` beside the driver of each net that its
        repair leaves over a slew or capacitance limit.
      - ``eco-limits-1``: ECO on a copy of ``release-3``'s routed top;
-       sign-off ``electrical`` pass
+       sign-off ``electrical`` pass; ``release-4`` (pass, no net buffered)
    * - P9
      - In the top of ``release-3``, sign-off's ``antenna`` found one net at
        a ratio of 237 on Metal2 at ``scan_out_buffer5/A`` (limit 200). The
@@ -573,7 +573,8 @@ A seventh fault came from sign-off of the first run, not from the reading.
      - serious
      - Up to three antenna rounds in the ECO, each with a diode beside every
        pin that the router's check on the detailed routes names.
-     - ``eco-limits-1``: sign-off ``antenna`` pass after one round
+     - ``eco-limits-1``: sign-off ``antenna`` pass after one round;
+       ``release-4`` (pass, no round needed)
    * - P10
      - The top of ``release-3`` carried 474 hold delay cells (target 400).
        The clock balance on the global routes raised the clock gates of
@@ -585,7 +586,18 @@ A seventh fault came from sign-off of the first run, not from the reading.
      - The balance on the global routes, as the ECO's already did, raises
        no branch beyond the hold margin of the registers below it.
      - ``hold-balance-1``: 8 delay cells from the hold repair on the global
-       routes (201 before), 281 in all at that stage
+       routes (201 before), 281 in all at that stage; ``release-4``: 281
+       in the final layout
+   * - P11
+     - In the assembled top of ``release-4``, the stricter antenna deck
+       listed a gate inside latency SRAM 2 at 266.0 on Metal5 (at most
+       220), beside the pin ``A_ADDR[5]``: the pin's net runs 201 um on
+       Metal5 and meets its driver only on TopMetal1. Sign-off's
+       ``antenna`` passed it.
+     - serious
+     - That pin and bank 0's ``A_DIN[50]`` (201.8) join the list of SRAM
+       pins that get a diode in the ECO (``flow/top/antenna_pins.txt``).
+     - ``antenna-eco-2``: ECO on a copy of ``release-4``'s routed top
 
 The other cases showed no fault. No tie cell drives more than eight pins.
 Every ``remove_buffers`` call after the spares are inserted has a list of

@@ -221,8 +221,10 @@ sites or more. A chip-level ECO that legalizes new cells into a level must
 take them out first and put them back only where no signal wire runs on their
 Metal1.
 
-The tables below list the groups of the final layouts of run ``release-3``,
-the release 1.2 candidate, whose top is not signed off (``runs/release-3.rst``).
+The tables below list the groups of the final layouts of run ``release-3``;
+``make spare-table`` on the final layouts of ``release-4``, the latest release
+1.2 candidate, wrote the same tables. Release 1.2 is not signed off yet
+(``runs/release-4.rst``).
 
 .. include:: spare_groups.rst
 

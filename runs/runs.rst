@@ -361,3 +361,21 @@ tree, so it is left out of placement rows. Area is the die.
      - 0
      - not run
      - 5.850
+   * - ``release-4``
+     - both
+     - release 1.2 candidate: ``make signoff`` from a clean checkout of ``b3eabac``; SIGNOFF PASS on both levels, also ``--release``; 281 hold delay cells at the top; the stricter antenna deck fails on the top (266.0 inside latency SRAM 2)
+     - lane +0.680, top +0.326 (sign-off), +0.346 (flat)
+     - 0
+     - lane +0.264, top +0.061 (sign-off and flat)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 1.086 / 5.850
+   * - ``antenna-eco-2``
+     - top
+     - ``release-4``'s top with the ECO of ``535ed2e`` (two more SRAM pin diodes), to GDS; SIGNOFF PASS, stricter antenna deck none over 220, flat timing passes (a copy, not a clean run)
+     - +0.325 (sign-off), +0.346 (flat)
+     - 0
+     - +0.061 (sign-off and flat)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 5.850

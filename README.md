@@ -20,38 +20,44 @@ region with the three latency SRAMs turned and their pin channels.
 
 Release 1.2 adds spare groups for metal-only fixes and decap cells at both
 levels, and nothing of the function (the specification's Spare and decap
-cells, review P1 to P7). Its candidate, run `release-3`
-(`runs/release-3.rst`), is `make -k signoff SIGNOFF_ARGS=--record` from a
-clean checkout of commit `2b510dc`. The lane gives SIGNOFF PASS, also under
-`signoff run --release`. The top gives SIGNOFF FAIL on two nets, so release
-1.1 stays the signed-off release:
+cells, review P1 to P10). Its latest candidate, run `release-4`
+(`runs/release-4.rst`), is `make -k signoff SIGNOFF_ARGS=--record` from a
+clean checkout of commit `b3eabac`. Both levels give SIGNOFF PASS, and
+`signoff run --release` passes on both. One own check of `make signoff`
+fails: the stricter antenna deck lists a gate inside latency SRAM 2 at a
+ratio of 266.0 on Metal5 (at most 220), beside the pin `A_ADDR[5]`, whose
+net meets its driver only on TopMetal1. A diode beside that pin is in the
+flow since commit `535ed2e` (`flow/top/antenna_pins.txt`); on a copy of
+`release-4`'s routed top with that ECO (`runs/antenna-eco-2.rst`) the deck
+lists no gate over 220, the top gives SIGNOFF PASS and flat timing passes.
+Release 1.2 needs a clean `make signoff` of that commit. Until then release
+1.1 stays the signed-off release.
 
-- `electrical`: `u_latency_buffer.bank[2].read` at 2.85 ns of slew against
-  2.51 ns, a net that crosses SRAM 1 on TopMetal1 and that the ECO's repair
-  left;
-- `antenna`: `u_readout.entry[5].event_value[18]` at a ratio of 237 on
-  Metal2 at the scan output buffer of chain 5.
-
-Both are in `signoff/pending`, as is the hold delay cell count.
-
-| Figure (slow corner, sign-off RC) | Release 1.1 (`release-2`) | Candidate (`release-3`) | Target |
+| Figure (slow corner, sign-off RC) | Release 1.1 (`release-2`) | Candidate (`release-4`) | Target |
 |---|---|---|---|
 | spare cells, lane | none | 48 groups, 624 cells, 8,361 um2 (2.0% of the cells), farthest logic cell 134.1 um | about 2%, every logic cell within 150 um |
-| spare cells, top | none | 68 groups, 884 cells, 11,844 um2 (4.4%; the reach sets the count), farthest logic cell 140.9 um | about 2%, every logic cell within 150 um |
-| decap cells placed before detailed routing | none | lane 25,148 (299,505 um2), top 40,537 (501,299 um2) | every gap that fits one |
+| spare cells, top | none | 68 groups, 884 cells, 11,844 um2 (4.5%; the reach sets the count), farthest logic cell 140.9 um | about 2%, every logic cell within 150 um |
+| decap cells placed before detailed routing | none | lane 25,148 (299,505 um2), top 40,838 (504,703 um2) | every gap that fits one |
 | setup / hold at sign-off, lane | +0.838 / +0.181 ns | +0.680 / +0.264 ns | at least +0.100 / +0.050 |
-| setup / hold at sign-off, top | +0.200 / +0.078 ns | +0.326 / +0.063 ns | at least +0.100 / +0.050 |
-| top `clk` registers, mean | 2.114 ns | 2.165 ns | at most 3.0 |
-| hold delay cells at the top | 357 | 474: missed | at most 400 |
-| power on the workload | lane 32.67 mW, top 146.55 mW | lane 32.71 mW, top 146.06 mW | at most 1% above release 1.1 |
+| setup / hold at sign-off, top | +0.200 / +0.078 ns | +0.326 / +0.061 ns | at least +0.100 / +0.050 |
+| flat setup / hold | +0.144 / +0.078 ns | +0.346 / +0.061 ns | at least +0.100 / +0.050 |
+| `clk` at the lane clock pins | 0.672 to 0.701 ns | 0.693 to 0.717 ns | at most 1.2, spread at most 0.1 |
+| top `clk` registers, mean | 2.114 ns | 2.144 ns | at most 3.0 |
+| hold delay cells at the top | 357 | 281 | at most 400 |
+| power on the workload | lane 32.67 mW, top 146.55 mW | lane 32.71 mW, top 146.01 mW | at most 1% above release 1.1 |
 | die area, outline, pins | as locked | unchanged | unchanged |
-| both levels | SIGNOFF PASS | lane PASS, top FAIL (two nets) | SIGNOFF PASS, `--release` PASS |
+| both levels | SIGNOFF PASS | SIGNOFF PASS, `--release` PASS; stricter antenna deck fails on the top | SIGNOFF PASS, `--release` PASS |
 
-The first run of the plan (`spares-1`, `runs/spares-1.rst`) found the
-faults that the plan's review did not: decap-only filler placement cannot
-close every gap, the fill after the ECO covered the decaps that it had put
-back, and scan hops across an SRAM on SRAM pin nets broke the SRAMs' slew
-and load limits. Each is fixed in the flow of `release-3`.
+The runs on the way: `spares-1` (`runs/spares-1.rst`) found that
+decap-only filler placement cannot close every gap, that the fill after the
+ECO covered the decaps that it had put back, and that scan hops across an
+SRAM broke the SRAMs' slew and load limits. `release-3`
+(`runs/release-3.rst`, commit `2b510dc`) failed the top's sign-off on one
+net's slew and one net's antenna ratio, with 474 hold delay cells; the ECO
+now buffers such a net at its driver and puts a diode beside the pin that
+the router's check names (`runs/eco-limits-1.rst`), and the balance on the
+global routes keeps the hold margin (`runs/hold-balance-1.rst`, review P8
+to P10).
 
 ## Release 1.1
 
@@ -81,8 +87,10 @@ taps. The thread count of every run is set once, in the Makefile.
 | flat setup / hold | +0.232 / +0.020 ns | +0.144 / +0.078 ns | not below release 1.0's: setup missed |
 | lane | SIGNOFF PASS | SIGNOFF PASS, figures unchanged | unchanged |
 
-Flat setup misses its target and is listed in `signoff/pending` under
-`flat_setup` with its cause and three attempts. Every flat path under
+In release 1.1 flat setup missed its target and was listed in
+`signoff/pending` under `flat_setup` with its cause and three attempts; the
+release 1.2 candidate `release-4` meets it (+0.346 ns), and the row is
+removed. In release 1.1 every flat path under
 +0.232 ns runs from `ro_ready` into the readout. Its input budget counts in
 flat timing from a lane register whose late clock arrival lies 0.26 ns
 above its midpoint (0.12 ns for the top's own reference), so the same paths
@@ -129,7 +137,7 @@ unless the row names another run; the lane's figures equal those of
 | Setup at 8.316 ns, slow corner, lane | +0.838 ns (sign-off, extracted) | `release-2` |
 | Hold at both corners, lane | +0.181 ns over all corners (sign-off) | `release-2` |
 | Setup and hold, top | setup +0.200 ns, hold +0.078 ns, every mode and corner (sign-off; release 1.0: +0.154, +0.024) | `release-2` |
-| Flat timing across both levels | setup +0.144 ns, hold +0.078 ns, lane boundaries +1.487 / +0.372 ns; every bus segment met, no unconstrained endpoint (release 1.0: +0.232, +0.020; under it, listed in `signoff/pending`) | `release-2` (`make flat-timing`) |
+| Flat timing across both levels | setup +0.144 ns, hold +0.078 ns, lane boundaries +1.487 / +0.372 ns; every bus segment met, no unconstrained endpoint (release 1.0: +0.232, +0.020); the release 1.2 candidate `release-4` reads +0.346 and +0.061 | `release-2`, `release-4` (`make flat-timing`) |
 | Lane starting utilization 52% | 52.0% | `lane-place-2`, floorplan check |
 | Top 3:1 outline, 54% starting utilization | 2.99:1, 54.03% (60.91% routed) | floorplan check, `make top-utilization` |
 | Outline goals (lock): lane 1,090,000 um2, top 5,850,000 um2 | lane 1,085,540 um2, top 5,849,952 um2 (sign-off `goals`) | `release-2` |
@@ -185,17 +193,15 @@ Closed:
 
 - Spare groups and decap cells at both levels, with their checks
   (`scripts/check_spares.tcl`) and the table of groups in the integration
-  notes (release 1.2 candidate, `release-3`).
+  notes (release 1.2 candidate, `release-4`).
 
 Open:
 
-- The release 1.2 candidate's top fails sign-off on one net's slew and one
-  net's antenna ratio, and has 474 hold delay cells against 400
-  (`signoff/pending`, `runs/release-3.rst`). Release 1.1 is the signed-off
-  release.
-
-- Flat setup +0.144 ns against release 1.0's +0.232 ns (`signoff/pending`,
-  `flat_setup`, with its cause and three attempts; `runs/top-eco-skew-1.rst`).
+- Release 1.2: the candidate `release-4` passes sign-off on both levels,
+  also under the release bars, but the stricter antenna deck fails on the
+  assembled top at 266.0 (`signoff/pending`, `antenna_strict_top`,
+  `runs/release-4.rst`). The fix needs a clean run of commit `535ed2e` or
+  later. Release 1.1 is the signed-off release.
 - The top's balance after the tree works on Metal4 estimates of the trunk
   that come out 0.26 ns late, and raises some groups too far: the ttc pin
   registers come 0.32 ns after the mean (port skew 0.323 against 0.5, review
