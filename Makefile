@@ -156,16 +156,27 @@ endif
 lane-check-sram-pins: lane-place
 	CHECK_DB=$(LANE_PLACED) openroad -exit -no_init -log $(LANE_WORK)/check_sram_pins.log scripts/check_sram_pins.tcl
 
+# The latency buffer's pin registers take their inputs from reset flops of the
+# framer and the readout. The words that a reset can write there are never read
+# as a valid target (specification, Memories), so that fan-in is only listed.
 top-check-sram-pins: top-place
-	CHECK_DB=$(TOP_RESULTS)/3_place.odb openroad -exit -no_init -log $(TOP_WORK)/check_sram_pins.log scripts/check_sram_pins.tcl
+	CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_FANIN_EXEMPT='u_latency_buffer.*' openroad -exit -no_init \
+	    -log $(TOP_WORK)/check_sram_pins.log scripts/check_sram_pins.tcl
 
-# The check must fail when one SRAM pin register is given a live reset in its copy of the database.
+# The check must fail when one SRAM pin register, and then one flop in the
+# fan-in of a pin register, is given a live reset in its copy of the database.
 check-sram-pins-bad: lane-place
 	@if CHECK_BREAK=1 CHECK_DB=$(LANE_PLACED) openroad -exit -no_init \
 	    -log $(LANE_WORK)/check_sram_pins_bad.log scripts/check_sram_pins.tcl; then \
 	    echo "check_sram_pins passed a reset SRAM pin register"; exit 1; \
 	fi
-	@echo "check_sram_pins failed on the reset SRAM pin register, as it must"
+	@if CHECK_BREAK_FANIN=1 CHECK_DB=$(LANE_PLACED) openroad -exit -no_init \
+	    -log $(LANE_WORK)/check_sram_pins_fanin_bad.log scripts/check_sram_pins.tcl; then \
+	    echo "check_sram_pins passed a reset flop in the fan-in of a pin register"; exit 1; \
+	fi
+	@grep -q "^MISS: .* comes from .*RESET_B" $(LANE_WORK)/check_sram_pins_fanin_bad.log || \
+	    { echo "check_sram_pins failed on the fan-in copy, but not on its fan-in"; exit 1; }
+	@echo "check_sram_pins failed on the reset SRAM pin register and on the reset fan-in flop, as it must"
 
 reset-xcheck:
 	scripts/reset_xcheck.sh

@@ -53,7 +53,9 @@
       "+test=short_crossing",
       "+test=reset_clk",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=strobe_restart",
+      "+test=reset_apb_late"
     ]
   },
   "spec": "doc/specification.rst",

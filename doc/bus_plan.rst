@@ -50,9 +50,11 @@ and end every timed path through the lane ports.
      - last flop of each chain in a lane, first flop in the next
 
 The samples and the coefficient request pass each lane in one register, which
-is both the lane's input and output register. The energies and the
-coefficient response pass in one register as well, but the lane's own energy
-group and its merged response come from a second register at the east edge.
+is both the lane's input and output register. The energies pass in one
+register as well, but the lane's own energy group comes from a second register
+at the east edge. The coefficient response passes two registers in each lane,
+its input register ``response_hop`` and ``response``, which merges the lane's
+answer.
 
 Unused ports are tied or left open at the top as the interface document lists
 them. The netlist gives the same count: ``sample_in[155:117]`` tied in lanes 1

@@ -606,3 +606,63 @@ legalizer. Read from the sign-off command's sources but not run there, a
 spare's constant inputs and unconnected outputs raise nothing in
 ``structure``, ``constrained``, ``equiv`` or ``rtl``. How the router's antenna
 diodes fit between FIRM decaps was left to the first routed run.
+
+Resets, flags and utilization
+-----------------------------
+
+Four faults were found in release 1.1's RTL and flow by reading them against
+the specification and the interface, and by bench trials on the RTL. R1 to
+R3 change the function; R4 changes how a target is counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An accept whose target lies before a strobe fault got header bit 61
+       at 0 until the next run start, and for as long as ``RUN`` stayed 0.
+       The crossing count that judges a target restarted only when the run
+       bit rose, and the valid-stretch check learns of a crossing cut short
+       only 18 cycles later.
+     - serious
+     - The west strip restarts the count at every strobe error after the
+       lock.
+     - Bench ``strobe_restart``; the bench's own rule for bit 61 counts the
+       strobe errors
+   * - R2
+     - A ``clk`` reset while the acknowledge crossed into ``pclk`` ended a
+       read of ``STATUS`` with ``PSLVERR`` 0 and ``PRDATA`` 0, and a refused
+       ``COEF_COMMAND`` write with ``PSLVERR`` 0. The reset cleared the
+       response flops at once, and the ``pclk`` side finished on its
+       synchronized view for up to two more edges.
+     - serious
+     - The response flops have no reset.
+     - Bench ``reset_apb_late``
+   * - R3
+     - A ``clk`` reset just before the edge that takes a coefficient command
+       could write a wrong word of a lane SRAM. The pin registers have no
+       reset, but the request's valid bit, the lane number and the run and
+       slot registers in their fan-in were cleared at once, so their D inputs
+       moved inside the setup window.
+     - serious
+     - Every register in that fan-in is cleared through D from the SRAM
+       reset copy. The latency buffer keeps its structure, because a word
+       that a reset writes there is never read as a valid target
+       (specification, Memories).
+     - ``check_sram_pins.tcl`` traces each pin register's D input and clock
+       gate enable to its flops (``make lane-check-sram-pins``, bad case in
+       ``make check-sram-pins-bad``)
+   * - R4
+     - The lane's starting utilization was counted before scan replacement,
+       the top's after it.
+     - minor
+     - Both are counted after scan replacement. The lane misses 52% on that
+       basis, because 52% needs a die over its die-area goal, and the README
+       lists the miss. The lane keeps its released outline, which sets the
+       top's outline and pins.
+     - Lane floorplan check, ``make lane-utilization``

@@ -133,9 +133,10 @@ pin paths are bounded by a maximum delay of 8 ns and have no hold check.
      - ``pclk``
      - 4 ``pclk`` cycles (160 ns)
 
-Either reset may be applied alone. SRAM contents survive both, but ``rst_n``
-returns every setting and lane register to its reset value, so those must be
-written again after it. The specification (Resets) gives what each reset
+Either reset may be applied alone. ``clk`` must run while ``rst_n`` is low,
+because the lane registers that feed the SRAM pins are cleared through D.
+SRAM contents survive both, but ``rst_n`` returns every setting and lane
+register to its reset value, so those must be written again after it. The specification (Resets) gives what each reset
 clears and the release order inside the block.
 
 Scan

@@ -172,7 +172,9 @@ Energy stream
 Readout stream
   A word is transferred in a cycle in which ``ro_valid`` and ``ro_ready`` are
   both high. While ``ro_valid`` is high and ``ro_ready`` is low, ``ro_data``,
-  ``ro_last`` and ``ro_valid`` hold. Frames leave in the order of their accepts.
+  ``ro_last`` and ``ro_valid`` hold. ``ro_valid`` can be low between the words
+  of a frame. After a reset or a strobe fault the first frames may start
+  later. Frames keep the order of their accepts.
 
 Readout header word
   .. list-table::
@@ -184,11 +186,14 @@ Readout header word
        - Drop: an accept was dropped since the previous header was loaded
          into ``ro_data``
      * - 62
-       - Overwritten: a word of the target was written again before it was read
+       - Overwritten: a word of the target was written again before it was
+         read; free when the target lies before the last reset (that target
+         is flagged invalid)
      * - 61
-       - Invalid target: the target does not lie in the latest stretch of
-         valid crossings, judged at the accept (before the last reset, run
-         start or restart after a strobe fault, or a crossing cut short)
+       - Invalid target, judged at the accept: the target lies before the
+         last reset, before the crossing of the last strobe error, before the
+         last run start or within its ``TAPS - 1`` filling crossings, after
+         the last run stop, or is a crossing cut short
      * - 60:48
        - 0
      * - 47:24
@@ -370,8 +375,8 @@ register, ends with ``PSLVERR`` and changes nothing.
      - ``L0_LATENCY``
      - rw
      - 6
-     - ``[9:0]`` latency in crossings, 6 to 517; other values end with
-       ``PSLVERR`` and are not written
+     - ``[9:0]`` latency in crossings, 6 to 517; a write of any other 32-bit
+       value ends with ``PSLVERR`` and is not written
    * - 0x0C
      - ``STROBE_ERRORS``
      - ro
@@ -450,6 +455,9 @@ Requests that meet
        and the ``clk`` side drops its acknowledge when it sees the request fall
    * - First access after either reset ends
      - Handled normally, with the reset values of the settings
+   * - APB access in the two ``pclk`` cycles after ``presetn`` rises
+     - ``PREADY`` stays low until the slave leaves reset; the access is then
+       handled as the rows above say
    * - Coefficient command while ``RUN`` is 1 or was 1 within 16 cycles
      - ``PSLVERR``, nothing sent to the lanes
    * - ``RUN`` written while a command is in flight

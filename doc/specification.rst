@@ -157,6 +157,7 @@ checker, the bunch counter and the west input register.
   crossing like any other: it steps the bunch counter and the buffer's write
   pointer. ``ttc_l0a``, ``ttc_bcr`` and ``ttc_ecr`` are read only in a crossing
   that began with a strobe.
+* The first crossing after reset has buffer address 0 and bunch number 1.
 
 Lane partition
 --------------
@@ -210,6 +211,7 @@ Valid
   The energy of crossing ``n`` is valid when the run bit was 1 for crossings
   ``n - TAPS + 1`` to ``n``, so the FIR history is filled within one run.
   ``eng_valid`` therefore rises ``TAPS - 1`` crossings after the run bit rose.
+  A crossing cut short by an early strobe is never valid.
 
 Unfolding loop
   The recurrence is a loop of exactly three registers: the products, the
@@ -220,7 +222,9 @@ Unfolding loop
 
 Feedthroughs
   One layout of the lane serves all four positions. Each lane registers every
-  bus once (a hop). Samples and their strobe and run bit move west to east,
+  bus once (a hop), except the coefficient response, which passes two
+  registers: its input register and the register that merges the lane's
+  answer. Samples and their strobe and run bit move west to east,
   input slots 1 to 3 leaving as output slots 0 to 2. Energies move west to
   east, the lane's own group leaving in output slot 0 and input slots 0 to 2 in
   output slots 1 to 3. The coefficient request moves east to west and the
@@ -241,8 +245,8 @@ samples' own markers. Word ``j`` of a crossing carries channels ``j``, ``3+j``,
 ``6+j`` and ``9+j`` in bits ``[16p+15:16p]``. It is loaded into the east output
 register with ``eng_sof`` high on word 0 and ``eng_valid`` high while the
 energies are valid. A short crossing gives a frame of fewer than three words,
-which is never marked valid, because the run bit is 0 in the crossing that
-follows a strobe error.
+which is never marked valid, because a crossing cut short by an early strobe
+is never valid (lane partition, Valid).
 
 Latency buffer
 --------------
@@ -264,8 +268,9 @@ number counts accepts, dropped ones too, and is cleared by ``ttc_ecr``.
 
 When a frame is sent, its three words are read from the buffer. A frame is one
 header word and three energy words on ``ro_data``, with ``ro_valid``,
-``ro_ready`` and ``ro_last`` on the last word. A frame takes four cycles, so
-accepts are sustained at one per four cycles. An accept that finds the
+``ro_ready`` and ``ro_last`` on the last word. While the strobes are regular a
+frame takes four cycles, so accepts are sustained at one per four cycles. An
+accept that finds the
 derandomizer full is dropped and counted in ``DROPPED_ACCEPTS``, and the next
 header carries the drop flag.
 
@@ -288,10 +293,12 @@ header carries the drop flag.
 Flags
   * Drop: an accept was dropped since the previous header.
   * Overwritten: at least one word of the target was written again before it
-    was read, because the frame waited too long.
-  * Invalid target: the target's energies were not valid when written, which
-    covers every crossing before the last reset, before the last run start
-    (and its ``TAPS - 1`` filling crossings) and after the last run stop.
+    was read, because the frame waited too long. The flag is free when the
+    target lies before the last reset (that target is flagged invalid).
+  * Invalid target, judged at the accept: the target lies before the last
+    reset, before the crossing of the last strobe error, before the last run
+    start or within its ``TAPS - 1`` filling crossings, after the last run
+    stop, or is a crossing cut short.
 
 Strobe faults
 -------------
@@ -301,7 +308,10 @@ crossing cut short keeps its own phase markers, so its words are framed
 correctly but its last slot is missing. The crossing that begins at the
 re-locking strobe carries run bit 0. The lanes clear their histories, no energy
 that mixes slots is ever marked valid, and the latency buffer flags every
-target before the restart as invalid, like a target before a run start.
+target before the crossing that the faulting strobe begins as invalid,
+whatever ``RUN``, like a target before a run start. For this the west strip
+counts crossings from the last run start or strobe error after the lock, and
+the readout flags a target that lies further back than that count.
 
 APB register file and coefficient controller
 --------------------------------------------
@@ -313,8 +323,11 @@ until the acknowledge arrives.
 
 * The ``pclk`` side loads address, direction and write data into flops without
   reset when a request starts, and changes them only when the next request
-  starts. The ``clk`` side returns read data and an error bit in flops that it
-  loads before raising the acknowledge and holds until the request falls.
+  starts. The ``clk`` side returns read data and an error bit in flops without
+  reset that it loads before raising the acknowledge and holds until the
+  request falls. The ``pclk`` side can still finish an access for up to two of
+  its edges after a ``clk`` reset, and then reads the answer given before the
+  reset.
 * Each side sees the other side's reset through a two-stage synchronizer of
   the reset state, so both edges of each reset are synchronized.
 * While the ``clk`` domain is in reset, as seen in ``pclk``, an access ends in
@@ -371,9 +384,20 @@ in front of it.
 The registers that drive SRAM address, data and control pins have no
 asynchronous reset, and the write address and data of a coefficient command
 come from registers without reset. The memory enable is cleared through its D
-input from a copy of the reset synchronized on both edges. An asynchronous reset can then change no
-SRAM pin between clock edges, so a reset in mid-run never damages stored words.
-SRAM contents survive both resets.
+input from a copy of the reset synchronized on both edges. In the lanes every
+register in the fan-in of an SRAM pin register, and of the clock gates of the
+held write data, is cleared through D from the same copy or has no reset: the
+sample hop, the lane number, the request's valid bit, the slot counter, the
+run stages and the phase bins. An asynchronous reset can then change no lane
+SRAM pin, nor any input of its register, between clock edges, so a reset in
+mid-run never damages a stored coefficient. SRAM contents survive both resets.
+
+The latency buffer's pin registers take their inputs from the framer and the
+readout, whose registers are cleared at once by the reset, so at a reset the
+latency buffer can write a word at a wrong address or with wrong data until
+its enable closes two edges later. This is harmless. Every target before the
+last reset is flagged invalid, and every word that a later target reads is
+written by its own crossing after the reset.
 
 Clocking
 --------
@@ -547,7 +571,9 @@ Minimum lengths
   * ``rst_n``: 16 ``clk`` cycles (133 ns). The ``pclk`` side must see the
     ``clk`` reset through two ``pclk`` stages, which takes up to three ``pclk``
     periods (120 ns). Every ``clk`` register is cleared as soon as the reset
-    reaches it, because the assertion is asynchronous in every ``reset_sync``.
+    reaches it, because the assertion is asynchronous in every ``reset_sync``,
+    except the lane registers in the fan-in of the SRAM pin registers
+    (Memories), which are cleared through D at the third edge.
 
   * ``presetn``: 4 ``pclk`` cycles. The ``clk`` side sees the request fall within
     three ``clk`` cycles and drops its acknowledge, which the ``pclk`` side must
@@ -572,8 +598,11 @@ Lane
   50 um between them for the coefficient SRAM's interface registers. The logic
   band between the northern and southern SRAMs carries the datapath west to
   east and every feedthrough. Metal1 to Metal4 are blocked over the SRAMs, so no
-  long bus crosses them. The height follows from 52% starting utilization of
-  the first synthesis. Halos are set by the floorplan script, because the
+  long bus crosses them. The height of 343 rows (a die of 1307.88 um) was
+  solved for 52% starting utilization before scan replacement and is kept,
+  because it sets the top's outline and pins. Counted after scan
+  replacement, as the top counts its own, the lane starts higher, since 52%
+  on that basis needs a die over the lane's die-area goal. Halos are set by the floorplan script, because the
   platform's 40 um default does not fit the 50 um band or the side gaps.
   After the scan stitch, every SRAM pin whose net reaches a cell more than
   100 um away gets a buffer beside it, because a scan hop across an SRAM on

@@ -113,7 +113,9 @@ module vattern_capture (
     // CROSSING MARKERS
     // A strobe fault clears the run bit of the crossing it starts, and the first
     // strobe after reset counts as one because the free-running crossings before
-    // it were not aligned to the ADC.
+    // it were not aligned to the ADC. The crossing count restarts at a run start
+    // and at every strobe error after the lock, so every target before the
+    // crossing that a faulting strobe begins is flagged invalid, whatever RUN.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_strobe <= 1'b0;
@@ -131,7 +133,7 @@ module vattern_capture (
                 end else begin
                     bunch_number <= bunch_number + 12'd1;
                 end
-                if (run_next & ~sample_run) begin
+                if ((run_next & ~sample_run) | (strobe_pin & locked & ~strobe_regular)) begin
                     crossings_since_start <= 10'd0;
                 end else if (crossings_since_start != 10'h3ff) begin
                     crossings_since_start <= crossings_since_start + 10'd1;

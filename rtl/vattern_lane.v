@@ -42,7 +42,9 @@ module vattern_lane #(
     );
 
     // SRAM control registers take the reset through their D inputs only, so an
-    // asynchronous reset can never move an SRAM pin between clock edges.
+    // asynchronous reset can never move an SRAM pin between clock edges. The
+    // registers in the fan-in of their D inputs are cleared through D from the
+    // same copy, so no input of an SRAM pin register moves between edges either.
     wire sram_reset_n;
 
     sync_2ff #(
@@ -55,6 +57,8 @@ module vattern_lane #(
     );
 
     // INPUT REGISTERS AND HOPS
+    // The sample hop and the lane number feed SRAM addresses and enables, so
+    // they are cleared through D.
     reg [155:0] sample_hop;
     reg         sample_strobe_hop;
     reg         sample_run_hop;
@@ -62,21 +66,27 @@ module vattern_lane #(
     reg [64:0]  response_hop;
     reg [1:0]   lane_number;
 
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
+    always @(posedge clk) begin
+        if (!sram_reset_n) begin
             sample_hop <= 156'd0;
             sample_strobe_hop <= 1'b0;
             sample_run_hop <= 1'b0;
-            energy_hop <= 144'd0;
-            response_hop <= 65'd0;
             lane_number <= 2'd0;
         end else begin
             sample_hop <= sample_in;
             sample_strobe_hop <= sample_strobe_in;
             sample_run_hop <= sample_run_in;
+            lane_number <= lane_id;
+        end
+    end
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            energy_hop <= 144'd0;
+            response_hop <= 65'd0;
+        end else begin
             energy_hop <= energy_in;
             response_hop <= coef_resp_in;
-            lane_number <= lane_id;
         end
     end
 
@@ -84,16 +94,13 @@ module vattern_lane #(
     assign sample_strobe_out = sample_strobe_hop;
     assign sample_run_out = sample_run_hop;
 
-    // The request's address and data fields have no reset, only its valid bit
+    // The request's address and data fields have no reset, only its valid bit,
+    // which is cleared through D
     reg        request_valid;
     reg [76:0] request_fields;
 
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            request_valid <= 1'b0;
-        end else begin
-            request_valid <= coef_req_in[77];
-        end
+    always @(posedge clk) begin
+        request_valid <= sram_reset_n & coef_req_in[77];
     end
 
     always @(posedge clk) begin
@@ -129,19 +136,16 @@ module vattern_lane #(
             wire gated_clk;
             reg [4:0] value;
 
+            // The phase bins select SRAM addresses, so they are cleared through D
             clock_gate u_clock_gate (
                 .clk         (clk),
-                .enable      (register_command & request_write & (request_address == index)),
+                .enable      (~sram_reset_n | (register_command & request_write & (request_address == index))),
                 .test_enable (scan_en),
                 .gated_clk   (gated_clk)
             );
 
-            always @(posedge gated_clk or negedge reset_n) begin
-                if (!reset_n) begin
-                    value <= 5'd0;
-                end else begin
-                    value <= request_data[4:0];
-                end
+            always @(posedge gated_clk) begin
+                value <= sram_reset_n ? request_data[4:0] : 5'd0;
             end
 
             assign phase_bins[5*index+4:5*index] = value;
@@ -208,8 +212,8 @@ module vattern_lane #(
 
     wire [1:0] slot = sample_strobe_hop ? 2'd0 : slot_next;
 
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
+    always @(posedge clk) begin
+        if (!sram_reset_n) begin
             slot_next <= 2'd3;
         end else begin
             slot_next <= {slot[0], slot[1] ~^ slot[0]};
@@ -266,13 +270,20 @@ module vattern_lane #(
     reg [13:2] valid_stage;
     reg [23:0] slot_line;       // slot of cycle k in bits [2k-3:2k-4]
 
+    // The run stages enable the SRAMs, so they are cleared through D
+    always @(posedge clk) begin
+        if (!sram_reset_n) begin
+            run_stage <= 9'd0;
+        end else begin
+            run_stage <= {run_stage[9:2], sample_run_hop};
+        end
+    end
+
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            run_stage <= 9'd0;
             valid_stage <= 12'd0;
             slot_line <= {24{1'b1}};
         end else begin
-            run_stage <= {run_stage[9:2], sample_run_hop};
             valid_stage[2] <= sample_valid;
             valid_stage[3] <= valid_stage[2] & ~(short_one | short_two);
             valid_stage[4] <= valid_stage[3] & ~short_two;

@@ -162,14 +162,12 @@ module vattern_regs (
         .gated_clk   (response_clk)
     );
 
-    always @(posedge response_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            response_rdata <= 32'd0;
-            response_error <= 1'b0;
-        end else begin
-            response_rdata <= (start & ~request_write & ~error) ? read_value : 32'd0;
-            response_error <= start & error;
-        end
+    // The response has no reset: the pclk side can still finish an access for
+    // up to two of its edges after a clk reset, and then reads the answer that
+    // was given before the reset, never a cleared one.
+    always @(posedge response_clk) begin
+        response_rdata <= (start & ~request_write & ~error) ? read_value : 32'd0;
+        response_error <= start & error;
     end
 
     // SETTINGS

@@ -217,6 +217,7 @@ module vattern_tb;
   int          cr_length[RING];
   int          cr_epoch[RING];
   bit          cr_error[RING];
+  bit          cr_fault[RING];              // began with a strobe error, the lock aside
   int          cr_bunch[RING];
   int          cr_vector[RING];
   byte         cr_run[RING];
@@ -467,6 +468,9 @@ module vattern_tb;
   int          overwritten_seen = 0;
   int          invalid_seen = 0;
   int          clean_frames = 0;
+  int          watched_events[$];           // accepts whose target lies before a strobe fault
+  int          watched_frames = 0;
+  int          watched_invalid = 0;
 
   // PHASE MODEL AND RESET TRACKING
   bit          clk_in_reset = 1;
@@ -591,6 +595,7 @@ module vattern_tb;
     cr_length[s] = 0;
     cr_epoch[s] = epoch;
     cr_error[s] = strobe_error || first;
+    cr_fault[s] = strobe_error;
     cr_vector[s] = present_vector;
     cr_run[s] = RUN_PENDING;
     cr_computed[s] = 0;
@@ -839,6 +844,13 @@ module vattern_tb;
     frame_open = 1;
   endfunction
 
+  function automatic bit fault_between(int first, int last);
+    for (int k = first; k <= last; k++)
+      if (cr_fault[ring(k)])
+        return 1;
+    return 0;
+  endfunction
+
   function automatic void close_frame();
     int          crossing = frame.crossing;
     int          target = crossing - frame.latency;
@@ -859,7 +871,7 @@ module vattern_tb;
       error($sformatf("event %0d: bunch %0d, expected %0d", frame.event_number, bunch, cr_bunch[ring(crossing)]));
 
     // Invalid target
-    if (!target_known || !cr_valid[s_target])
+    if (!target_known || !cr_valid[s_target] || fault_between(target + 1, crossing))
       invalid_expected = 1;
     else begin
       int restart = 0;
@@ -880,6 +892,13 @@ module vattern_tb;
     if (invalid_expected != 2 && invalid !== invalid_expected[0])
       error($sformatf("event %0d: invalid-target flag %b, expected %0d (target %0d, accept %0d)",
                       frame.event_number, invalid, invalid_expected, target, crossing));
+    for (int i = 0; i < watched_events.size(); i++)
+      if (watched_events[i] == frame.event_number) begin
+        watched_events.delete(i);
+        watched_frames++;
+        watched_invalid += (invalid === 1'b1);
+        break;
+      end
 
     // Overwritten target
     for (int j = 0; j < 3; j++) begin
@@ -2105,6 +2124,75 @@ module vattern_tb;
     final_checks();
   endtask
 
+  // Strobes at the given gaps, then accepts on the faulting strobe and the ones after it, or only on the
+  // ones after it. A plan entry's gap runs to the next strobe, so the strobe after the gaps is the faulting
+  // one. Only the plan makes accepts here, so the event numbers that they get are known ahead.
+  task automatic accepts_at_fault(input int gaps[$], input int count, input bit on_fault = 1);
+    strobe_plan_t plan;
+    while (strobe_plan.size() > 0)
+      @(posedge clk);
+    plan.bcr = 0;
+    plan.ecr = 0;
+    plan.l0a = 0;
+    foreach (gaps[i]) begin
+      plan.gap = gaps[i];
+      strobe_plan.push_back(plan);
+    end
+    plan.gap = 3;
+    if (!on_fault)
+      strobe_plan.push_back(plan);
+    plan.l0a = 1;
+    for (int i = 0; i < count; i++) begin
+      strobe_plan.push_back(plan);
+      watched_events.push_back((event_count + i) & 32'hff_ffff);
+    end
+  endtask
+
+  // Targets before the crossing of a strobe error are invalid, whatever RUN
+  task automatic test_strobe_restart();
+    int latencies[2] = '{30, L0_MAX};
+    int expected = 0;
+
+    bring_up();
+    ensure_coefficients();
+    bcr_request = 1;
+    foreach (latencies[n]) begin
+      int settle = latencies[n] + TAPS + 60;
+
+      set_latency(latencies[n]);
+      set_run(1);
+      wait_crossings(settle);
+
+      // Early, late and missing strobe, accepted on the faulting strobe
+      accepts_at_fault('{2}, 1);
+      wait_crossings(settle);
+      accepts_at_fault('{4}, 1);
+      wait_crossings(settle);
+      accepts_at_fault('{6}, 1);
+      wait_crossings(settle);
+
+      // Two early strobes in a row
+      accepts_at_fault('{2, 2}, 1);
+      wait_crossings(settle);
+
+      // Fault after a run stop
+      set_run(0);
+      wait_crossings(8);
+      accepts_at_fault('{2}, 13, 0);
+      wait_crossings(24);
+      expected += 17;
+    end
+    drain_readout();
+    final_checks();
+    $display("INFO %0d frames with a target before a strobe fault, %0d expected, %0d flagged invalid",
+             watched_frames, expected, watched_invalid);
+    if (watched_frames != expected || watched_events.size() != 0)
+      error($sformatf("%0d of %0d frames with a target before a strobe fault arrived", watched_frames, expected));
+    if (watched_invalid != watched_frames)
+      error($sformatf("%0d of %0d frames with a target before a strobe fault not flagged invalid",
+                      watched_frames - watched_invalid, watched_frames));
+  endtask
+
   // RESETS
   task automatic test_reset_clk();
     bring_up();
@@ -2538,6 +2626,75 @@ module vattern_tb;
     test_mode = 1'b0;
   endtask
 
+  // The acknowledge of each access is still in the pclk synchronizer when rst_n falls. The access must end
+  // with PSLVERR or with the answer given before the reset, never with a response that the reset cleared.
+  task automatic test_reset_apb_late();
+    string       names[3] = '{"STATUS read", "read of 01c", "refused COEF_COMMAND write"};
+    int          errored[3] = '{0, 0, 0};
+    int          answered[3] = '{0, 0, 0};
+    int          hit[3] = '{0, 0, 0};
+
+    bring_up();
+    ensure_coefficients();
+    for (int kind = 0; kind < 3; kind++)
+      for (int trial = 0; trial < 30; trial++) begin
+        real         offset = 100.0 + 5.0 * trial;
+        realtime     reset_fall;
+        logic [31:0] value;
+        bit          slave_error;
+
+        // Up again after the last reset
+        wait_cycles(COMMAND_QUIET_CYCLES + 8);
+        if (kind == 2) begin
+          set_run(1);
+          expect_register(STATUS, 32'h0000_0001, 32'h0000_0003);
+        end else
+          expect_register(STATUS, 32'h0000_0003, 32'h0000_01f3);
+
+        fork
+          if (kind == 0)
+            apb_transfer(0, STATUS, 32'd0, value, slave_error);
+          else if (kind == 1)
+            apb_transfer(0, 12'h01C, 32'd0, value, slave_error);
+          else
+            apb_transfer(1, COEF_COMMAND, 32'd1, value, slave_error);
+          begin
+            @(posedge apb_psel);
+            #(offset);
+            reset_fall = $realtime;
+            pulse_clk_reset(RST_MIN_CYCLES + 1);
+          end
+        join
+        hit[kind] += (apb_finish - PCLK_PERIOD > reset_fall);
+        if (slave_error)
+          errored[kind]++;
+        else if (kind == 0 && value === 32'h0000_0003)
+          answered[kind]++;
+        else
+          error($sformatf("%s with rst_n falling %0.0f ns after its setup cycle: PSLVERR 0, PRDATA %08h",
+                          names[kind], offset, value));
+
+        @(posedge pclk);
+        access_after_clk_reset(1);
+        bcr_request = 1;
+      end
+
+    for (int kind = 0; kind < 3; kind++) begin
+      $display("INFO %s across rst_n: %0d with PSLVERR, %0d with the answer, PREADY after rst_n fell in %0d",
+               names[kind], errored[kind], answered[kind], hit[kind]);
+      if (hit[kind] == 0)
+        error($sformatf("bench: rst_n never fell before the PREADY of a %s", names[kind]));
+    end
+    wait_cycles(COMMAND_QUIET_CYCLES + 8);
+    ensure_coefficients();
+    set_run(1);
+    wait_crossings(TAPS + 10);
+    set_run(0);
+    wait_crossings(8);
+    drain_readout();
+    final_checks();
+  endtask
+
   // MAIN
   // Both resets fall before the first clock edge, so a random start state never
   // reaches the design's assertions. They rise again before bring_up applies the
@@ -2597,9 +2754,11 @@ module vattern_tb;
       "drops":        test_drops();
       "strobes":      test_strobes();
       "short_crossing": test_short_crossing();
+      "strobe_restart": test_strobe_restart();
       "reset_clk":    test_reset_clk();
       "reset_apb":    test_reset_apb();
       "reset_both":   test_reset_both();
+      "reset_apb_late": test_reset_apb_late();
       default:        error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

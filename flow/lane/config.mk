@@ -40,7 +40,7 @@ export REMOVE_ABC_BUFFERS = 1
 export DIE_AREA = 0 0 830 1000
 export CORE_AREA = 2.88 3.78 827.04 996.22
 export LANE_WIDTH = 830
-export LANE_UTILIZATION = 52
+export LANE_ROWS = 343
 export PRE_FLOORPLAN_TCL = $(LANE_FLOW)/outline.tcl
 export IO_CONSTRAINTS = $(LANE_FLOW)/pins.tcl
 # Lowest row of the energy and coefficient buses on both edges. The top's

@@ -39,10 +39,8 @@ set bottom_margin $row_height
 set top_margin [expr {2 * $row_height}]
 
 # HEIGHT
-# The width is fixed by the SRAMs, so the height sets the starting utilization.
-set utilization [expr {$::env(LANE_UTILIZATION) / 100.0}]
-set core_height [expr {($cell_area + $sram_area) / $utilization / $core_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+# The height is kept as released, because it sets the top's outline and pins.
+set core_height [expr {$::env(LANE_ROWS) * $row_height}]
 set die_height [expr {$bottom_margin + $core_height + $top_margin}]
 
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
