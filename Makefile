@@ -64,12 +64,20 @@ lane-check-floorplan: lane-place
 	$(LANE_CHECK) openroad -exit -no_init -log $(LANE_WORK)/check_floorplan.log scripts/check_floorplan.tcl
 
 # The check must fail when taps A is turned a quarter turn in its copy of the database.
+# It must also fail when the starting utilization is counted before scan
+# replacement, as it was up to release 1.1.
 lane-check-floorplan-bad: lane-place
 	@if $(LANE_CHECK) CHECK_ROTATE=taps_a openroad -exit -no_init \
 	    -log $(LANE_WORK)/check_floorplan_bad.log scripts/check_floorplan.tcl; then \
 	    echo "check_floorplan passed a turned SRAM"; exit 1; \
 	fi
-	@echo "check_floorplan failed on the turned SRAM, as it must"
+	@if $(LANE_CHECK) CHECK_START_STAGE=2_1_floorplan openroad -exit -no_init \
+	    -log $(LANE_WORK)/check_floorplan_basis_bad.log scripts/check_floorplan.tcl; then \
+	    echo "check_floorplan passed a starting utilization counted before scan replacement"; exit 1; \
+	fi
+	@grep -q "^MISS: starting utilization counted on 2_1_floorplan" $(LANE_WORK)/check_floorplan_basis_bad.log || \
+	    { echo "check_floorplan failed on the basis copy, but not on its basis"; exit 1; }
+	@echo "check_floorplan failed on the turned SRAM and on the count before scan replacement, as it must"
 
 lane-early: lane-place
 	signoff run signoff/vattern_lane.toml --early $(LANE_PLACED) --out $(LANE_WORK)/early

@@ -72,10 +72,25 @@ proc utilization {block} {
 set placed [utilization $block]
 puts [format "Utilization: %.2f%% as placed" $placed]
 
-# Both levels count their starting utilization on 2_floorplan, after scan
-# replacement. The lane misses its 52% there, and the README lists the miss.
-# The figure before scan replacement, on 2_1_floorplan, is printed beside it.
-foreach {stage basis} {2_1_floorplan "before scan replacement" 2_floorplan "at the start, after scan replacement"} {
+# Both levels count their starting utilization after scan replacement, so
+# every flop of that database must be a scan flop. The lane misses its 52%
+# there, and the README lists the miss. The figure before scan replacement,
+# on 2_1_floorplan, is printed beside it.
+proc plain_flops {block} {
+    set count 0
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[string match sg13g2_*df* $name] && ![string match sg13g2_sdf* $name]} {
+            incr count
+        }
+    }
+    return $count
+}
+set start_stage 2_floorplan
+if {[info exists ::env(CHECK_START_STAGE)]} {
+    set start_stage $::env(CHECK_START_STAGE)
+}
+foreach {stage basis} [list 2_1_floorplan "before scan replacement" $start_stage "at the start, after scan replacement"] {
     set file [file join [file dirname $::env(CHECK_DB)] $stage.odb]
     if {![file exists $file]} {
         miss "no $stage database beside [file tail $::env(CHECK_DB)]"
@@ -83,7 +98,11 @@ foreach {stage basis} {2_1_floorplan "before scan replacement" 2_floorplan "at t
     }
     set database [odb::dbDatabase_create]
     odb::read_db $database $file
-    puts [format "Utilization: %.2f%% %s" [utilization [[$database getChip] getBlock]] $basis]
+    set start_block [[$database getChip] getBlock]
+    puts [format "Utilization: %.2f%% %s (%s)" [utilization $start_block] $basis $stage]
+    if {$basis ne "before scan replacement" && [plain_flops $start_block] > 0} {
+        miss "starting utilization counted on $stage, which holds [plain_flops $start_block] flops without scan"
+    }
 }
 
 # SRAMS

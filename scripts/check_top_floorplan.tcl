@@ -193,6 +193,20 @@ if {$stage eq "floorplan" && abs($utilization - 54.0) > 1.0} {
     fail "starting utilization [format %.1f $utilization]% is not 54%"
 }
 
+# The starting figure of both levels is counted after scan replacement
+if {$stage eq "floorplan"} {
+    set plain 0
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[string match sg13g2_*df* $name] && ![string match sg13g2_sdf* $name]} {
+            incr plain
+        }
+    }
+    if {$plain > 0} {
+        fail "starting utilization counted on a database with $plain flops without scan"
+    }
+}
+
 # PIN SIDES
 proc side {bterm} {
     set die [[ord::get_db_block] getDieArea]
