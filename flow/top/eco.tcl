@@ -218,7 +218,28 @@ proc buffer_limit_violators {buffer_cell} {
 # -1.24. Setup is therefore repaired by sizing alone, which keeps every net
 # and its parasitics; load and slew limits by the flow's repair, which
 # resizes first and buffers only what sizing cannot mend.
+# The buffers that the repair adds split routed nets whose load it sees
+# without wire, so it picks the smallest. In run release-5 such a buf_1 took
+# over two SRAM pins and five antenna diodes of a fanout-split net and gave
+# 1.10 ns of slew after routing (at most 0.60), so every buffer that the
+# repair adds is given the strongest one.
+set existing [dict create]
+foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+}
 repair_design -match_cell_footprint
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
+set upsized 0
+foreach inst [$block getInsts] {
+    if {[dict exists $existing [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {![$inst swapMaster $strong]} {
+        error "ECO: [$inst getName] cannot take [$strong getName]"
+    }
+    incr upsized
+}
+utl::info FLW 963 "ECO: $upsized buffers added by the repair given [$strong getName]."
 buffer_limit_violators sg13g2_buf_8
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -match_cell_footprint \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
