@@ -632,8 +632,9 @@ R3 change the function; R4 changes how a target is counted.
      - serious
      - The west strip restarts the count at every strobe error after the
        lock.
-     - Bench ``strobe_restart``; the bench's own rule for bit 61 counts the
-       strobe errors
+     - Bench ``strobe_restart``, and the bench's rule for bit 61, which
+       counts the strobe errors; both fail on the RTL of ``9e4c9fd`` and
+       pass in ``release-5``
    * - R2
      - A ``clk`` reset while the acknowledge crossed into ``pclk`` ended a
        read of ``STATUS`` with ``PSLVERR`` 0 and ``PRDATA`` 0, and a refused
@@ -642,7 +643,8 @@ R3 change the function; R4 changes how a target is counted.
        synchronized view for up to two more edges.
      - serious
      - The response flops have no reset.
-     - Bench ``reset_apb_late``
+     - Bench ``reset_apb_late``: 12 of 30 trials of each access fail on the
+       RTL of ``9e4c9fd``, none in ``release-5``
    * - R3
      - A ``clk`` reset just before the edge that takes a coefficient command
        could write a wrong word of a lane SRAM. The pin registers have no
@@ -656,7 +658,8 @@ R3 change the function; R4 changes how a target is counted.
        (specification, Memories).
      - ``check_sram_pins.tcl`` traces each pin register's D input and clock
        gate enable to its flops (``make lane-check-sram-pins``, bad case in
-       ``make check-sram-pins-bad``)
+       ``make check-sram-pins-bad``): 1342 misses on the lane netlist of
+       ``9e4c9fd``, none in ``release-5``
    * - R4
      - The lane's starting utilization was counted before scan replacement,
        the top's after it.
@@ -665,4 +668,6 @@ R3 change the function; R4 changes how a target is counted.
        basis, because 52% needs a die over its die-area goal, and the README
        lists the miss. The lane keeps its released outline, which sets the
        top's outline and pins.
-     - Lane floorplan check, ``make lane-utilization``
+     - Both floorplan checks fail on a database with flops without scan
+       (``make lane-check-floorplan-bad``); ``release-5``: lane 55.28%, top
+       54.46%

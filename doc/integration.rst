@@ -14,15 +14,21 @@ pins are TopMetal2 lines across the whole block. Ports and registers are
 specified in the interface document, and the data flow and resets in the
 specification.
 
-Release 1.1 is run ``release-2`` (commit ``8f67298``). It changes the top's
-clock tree and nothing of the function, the ports, the outlines, the pins, the
-floorplan or the grid: ``clk`` runs in a fixed trunk along the north band
-(the specification's Clock trunk), and the lane is release 1.0's. Release 1.0
-is run ``release-1`` (commit ``ab8fd33``), whose layouts are those of
-``top-route-7`` and ``lane-route-4`` rebuilt with six antenna diodes beside
-SRAM pins. The layout figures below name the run that measured them; the clock
-arrivals and the sign-off figures of release 1.1 are in the Clocks section,
-the clock insertion table and the status table at the end. Positions are in um from the block's south-west corner.
+Release 1.2 is not signed off yet. Its candidate, commit ``a23ad23``, was
+built by run ``release-5`` (commit ``1e76ceb``, whose top failed sign-off on
+two pins' slew) and ``eco-fanout-1`` (that top with the fixed ECO, on a copy
+of the build). It adds spare groups and decap cells at both levels and mends
+three faults of the function (review R1 to R3): targets before a strobe fault
+are flagged invalid, an APB access that a ``clk`` reset meets near its end
+returns the answer given before the reset or ``PSLVERR``, and a ``clk`` reset
+can no longer write a wrong word of a lane SRAM. The ports, the outlines and
+the pin sides are release 1.1's; both levels were laid out again, and the
+abstracts of this build give the pin positions. ``clk`` must now run while
+``rst_n`` is low (Resets). Release 1.1 is run ``release-2`` (commit
+``8f67298``), which changed the top's clock tree, and release 1.0 is run
+``release-1`` (commit ``ab8fd33``). The layout figures below name the run that
+measured them; the sign-off figures of the candidate are in the status table
+at the end. Positions are in um from the block's south-west corner.
 
 Pins
 ----
@@ -222,10 +228,10 @@ sites or more. A chip-level ECO that legalizes new cells into a level must
 take them out first and put them back only where no signal wire runs on their
 Metal1.
 
-The tables below list the groups of the final layouts of run ``release-3``;
-``make spare-table`` on the final layouts of ``release-4``, the latest release
-1.2 candidate, wrote the same tables. Release 1.2 is not signed off yet
-(``runs/release-4.rst``).
+The tables below list the groups of the final layouts of the release 1.2
+candidate: the lane of run ``release-5`` and the top of ``eco-fanout-1``
+(``make spare-table``). Release 1.2 is not signed off yet
+(``runs/release-5.rst``).
 
 .. include:: spare_groups.rst
 
@@ -475,16 +481,18 @@ Outlines and layers
        above and below each SRAM.
      - 30 um channels between the lanes hold only the straight hops and tie
        cells. The north band above the lanes is 52.9 um.
-   * - Starting utilization
-     - 52.0% (``lane-place-2``)
-     - 54.03% (``top-route-7``)
+   * - Starting utilization, after scan replacement
+     - 55.28% (``release-5``; 52.45% before scan replacement, target 52%)
+     - 54.46% (``release-5``)
    * - Routed utilization
-     - not measured by the project's definition
-     - 60.90% (``top-route-7``)
+     - 65.91% (``release-5``)
+     - 61.04% (``release-5``)
 
-Utilization is measured as the specification (Floorplan) defines it. The
-lane of ``lane-route-4`` is one row taller than that of ``lane-place-2``,
-since its outline was solved again from its own synthesis.
+Utilization is measured as the specification (Floorplan) defines it, on
+the floorplan database after scan replacement, the same for both levels.
+The lane misses its 52% on that basis, because 52% would need a die over
+its die-area goal, and it keeps the outline of release 1.0, since its height
+sets the top's outline.
 
 Views
 -----
@@ -529,6 +537,11 @@ The views have these limits:
 Sign-off status
 ---------------
 
+The figures of the release 1.2 candidate come from the lane of ``release-5``
+and the top of ``eco-fanout-1``, a copy of that build with the fixed ECO;
+release 1.2 needs a clean run of its commit. Release 1.1's figures are in
+parentheses.
+
 .. list-table::
    :header-rows: 1
 
@@ -536,37 +549,37 @@ Sign-off status
      - Result
      - Run
    * - Lane sign-off, DRC and LVS included
-     - SIGNOFF PASS, setup +0.838 ns, hold +0.181 ns; PASS under the release
-       bars
-     - ``release-2`` (as ``release-1``)
+     - SIGNOFF PASS, setup +0.621 ns, hold +0.232 ns; PASS under the release
+       bars (+0.838, +0.181 ns)
+     - ``release-5`` (``release-2``)
    * - Top sign-off, DRC and LVS included
-     - SIGNOFF PASS, setup +0.200 ns, hold +0.078 ns, port skew 0.323 ns
-       (``clk``); PASS under the release bars
-     - ``release-2`` (``release-1``: +0.154, +0.024, 0.215 ns)
+     - SIGNOFF PASS, setup +0.351 ns, hold +0.069 ns, port skew 0.251 ns
+       (``clk``); PASS under the release bars (+0.200, +0.078, 0.323 ns)
+     - ``eco-fanout-1`` (``release-2``)
    * - Flat timing of both levels
-     - FLAT PASS, setup +0.144 ns, hold +0.078 ns, lane boundaries +1.487 /
-       +0.372 ns, no unconstrained endpoint
-     - ``release-2`` (``release-1``: +0.232, +0.020 ns)
+     - FLAT PASS, setup +0.377 ns, hold +0.068 ns, no unconstrained
+       endpoint (+0.144, +0.078 ns)
+     - ``eco-fanout-1`` (``release-2``)
    * - Scan shift simulation
-     - 8 chains, 0 mismatches
-     - ``release-2``, placed
+     - 7 and 8 chains, 0 mismatches
+     - ``release-5``, placed
    * - TopMetal2 spacing
      - 0 violations
-     - ``release-2``
+     - ``eco-fanout-1``
    * - Stricter antenna deck (220 may stand)
-     - no gate shape over 220; lane 218.4 and 200.6, top 213.1 and 200.0
-     - ``release-2``
+     - no gate shape over 200 on either level (release 1.1: lane 218.4 and
+       200.6, top 213.1 and 200.0)
+     - ``eco-fanout-1``
    * - Channel latency
      - 18 cycles for every channel, spread 0, on the RTL and on the routed
        netlists
-     - ``release-2`` (``make latency-report``, ``make latency-gate``)
+     - ``eco-fanout-1`` (``make latency-report``, ``make latency-gate``)
 
-Open items (none is a sign-off item):
+Open items:
 
-* The stricter antenna deck lists gates between 200 and 220, which it lets
-  stand: two in the lane and two in the top (``release-2``).
-* Flat setup (+0.144 ns) is under release 1.0's +0.232 ns. The paths run
-  from ``ro_ready`` into the readout; the same paths read +0.200 ns and more
-  in the top's own sign-off, with ``ro_ready``'s budget of 4.2 ns after the
-  mean arrival. Chip integration that times ``ro_ready`` flat across both
-  levels sees the lower figure (``signoff/pending``, ``flat_setup``).
+* Release 1.2 is not signed off: its commit needs a clean ``make signoff``
+  (``runs/eco-fanout-1.rst``).
+* The lane's starting utilization, counted after scan replacement, is
+  55.28% against 52%, with no taller die inside its die-area goal.
+* In release 1.1 the stricter antenna deck listed gates between 200 and 220,
+  two in each level (``release-2``); the candidate has none over 200.

@@ -379,3 +379,21 @@ tree, so it is left out of placement rows. Area is the die.
      - 0
      - 0 (sign-off ``drc``)
      - 5.850
+   * - ``release-5``
+     - both
+     - ``make signoff`` from a clean checkout of ``1e76ceb`` (the mends of review R1 to R4); lane SIGNOFF PASS, also ``--release``; top SIGNOFF FAIL on the slew at two latency SRAM data pins (1.10 ns, at most 0.60) after the ECO's fanout repair; every own check passes, the stricter antenna deck lists no gate over 200
+     - lane +0.621, top +0.356 (sign-off), +0.383 (flat)
+     - 0
+     - lane +0.232, top +0.069 (sign-off), +0.068 (flat)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 1.086 / 5.850
+   * - ``eco-fanout-1``
+     - top
+     - ``release-5``'s build with the ECO of ``a23ad23`` (the repair's added buffers are buf_8), ECO to GDS; SIGNOFF PASS, also ``--release``; every own check of ``make signoff`` passes, the stricter antenna deck lists no gate over 200 (a copy, not a clean run)
+     - +0.351 (sign-off), +0.377 (flat)
+     - 0
+     - +0.069 (sign-off), +0.068 (flat)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 5.850

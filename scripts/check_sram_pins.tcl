@@ -272,7 +272,7 @@ dict for {register srams} $pin_registers {
 }
 
 if {$macros == 0} {
-    puts "MISS: no SRAM found in $::env(CHECK_DB)"
+    puts "MISS: no macro found in $::env(CHECK_DB)"
     incr failures
 }
 if {$checked == 0} {
@@ -283,7 +283,7 @@ if {[dict size $pin_registers] > 0 && $fanin_checked == 0} {
     puts "MISS: no flop found in the fan-in of the pin registers"
     incr failures
 }
-puts "check_sram_pins: $macros SRAMs, $checked driving flop pins, [dict size $pin_registers] pin registers, $fanin_checked flops reached in their fan-in (counted per register), $notes notes, $failures misses"
+puts "check_sram_pins: $macros macros, $checked driving flop pins, [dict size $pin_registers] pin registers, $fanin_checked flops reached in their fan-in (counted per register), $notes notes, $failures misses"
 if {$failures > 0} {
     exit 1
 }

@@ -19,45 +19,69 @@ region with the three latency SRAMs turned and their pin channels.
 ## Release 1.2 candidate (not signed off)
 
 Release 1.2 adds spare groups for metal-only fixes and decap cells at both
-levels, and nothing of the function (the specification's Spare and decap
-cells, review P1 to P10). Its latest candidate, run `release-4`
-(`runs/release-4.rst`), is `make -k signoff SIGNOFF_ARGS=--record` from a
-clean checkout of commit `b3eabac`. Both levels give SIGNOFF PASS, and
-`signoff run --release` passes on both. One own check of `make signoff`
-fails: the stricter antenna deck lists a gate inside latency SRAM 2 at a
-ratio of 266.0 on Metal5 (at most 220), beside the pin `A_ADDR[5]`, whose
-net meets its driver only on TopMetal1. A diode beside that pin is in the
-flow since commit `535ed2e` (`flow/top/antenna_pins.txt`); on a copy of
-`release-4`'s routed top with that ECO (`runs/antenna-eco-2.rst`) the deck
-lists no gate over 220, the top gives SIGNOFF PASS and flat timing passes.
-Release 1.2 needs a clean `make signoff` of that commit. Until then release
-1.1 stays the signed-off release.
+levels (the specification's Spare and decap cells, review P1 to P11), and
+mends three faults of the function and one of counting (review R1 to R4):
 
-| Figure (slow corner, sign-off RC) | Release 1.1 (`release-2`) | Candidate (`release-4`) | Target |
+- A target before a strobe fault is flagged invalid (header bit 61), whatever
+  `RUN`. The west strip restarts the crossing count that judges a target at
+  every strobe error after the lock.
+- A `clk` reset that meets an APB access while its acknowledge crosses into
+  `pclk` ends the access with the answer given before the reset or with
+  `PSLVERR`, never with a cleared one. The response flops have no reset.
+- A `clk` reset can no longer write a wrong word of a lane SRAM. Every lane
+  register in the fan-in of an SRAM pin register is cleared through D from
+  the SRAM reset copy, and `scripts/check_sram_pins.tcl` traces that fan-in.
+  The latency buffer keeps its structure, because a word that a reset writes
+  there is never read as a valid target (specification, Memories).
+- Both levels count their starting utilization after scan replacement. The
+  lane misses its 52% on that basis (targets table below) and keeps its
+  released outline, whose height sets the top's outline and pins.
+
+`clk` must now run while `rst_n` is low, because the lane registers above
+clear through D (integration notes, Resets). The ports, outlines and pin
+sides are release 1.1's. The bench has two new runs, `strobe_restart` and
+`reset_apb_late`, and its rule for header bit 61 counts strobe errors. Each
+new run or check fails on the RTL or netlist from before the mends and
+passes after them (`runs/release-5.rst`).
+
+The latest clean run, `release-5` (`runs/release-5.rst`), is `make -k
+signoff SIGNOFF_ARGS=--record` from a clean checkout of commit `1e76ceb`.
+The lane gives SIGNOFF PASS, also under the release bars. The top fails
+sign-off on the slew at two latency SRAM data pins (1.10 ns, at most 0.60):
+the ECO's fanout repair split their net with a `buf_1` that it sized
+without wire. Since commit `a23ad23` every buffer that the ECO's repair adds
+is a `buf_8`. On a copy of `release-5`'s build with that ECO
+(`runs/eco-fanout-1.rst`) the top gives SIGNOFF PASS, also under the
+release bars, and every own check of `make signoff` passes on it. Release
+1.2 needs a clean `make signoff` of that commit. Until then release 1.1
+stays the signed-off release.
+
+| Figure (slow corner, sign-off RC) | Release 1.1 (`release-2`) | Candidate (lane `release-5`, top `eco-fanout-1`) | Target |
 |---|---|---|---|
-| spare cells, lane | none | 48 groups, 624 cells, 8,361 um2 (2.0% of the cells), farthest logic cell 134.1 um | about 2%, every logic cell within 150 um |
-| spare cells, top | none | 68 groups, 884 cells, 11,844 um2 (4.5%; the reach sets the count), farthest logic cell 140.9 um | about 2%, every logic cell within 150 um |
-| decap cells placed before detailed routing | none | lane 25,148 (299,505 um2), top 40,838 (504,703 um2) | every gap that fits one |
-| setup / hold at sign-off, lane | +0.838 / +0.181 ns | +0.680 / +0.264 ns | at least +0.100 / +0.050 |
-| setup / hold at sign-off, top | +0.200 / +0.078 ns | +0.326 / +0.061 ns | at least +0.100 / +0.050 |
-| flat setup / hold | +0.144 / +0.078 ns | +0.346 / +0.061 ns | at least +0.100 / +0.050 |
-| `clk` at the lane clock pins | 0.672 to 0.701 ns | 0.693 to 0.717 ns | at most 1.2, spread at most 0.1 |
-| top `clk` registers, mean | 2.114 ns | 2.144 ns | at most 3.0 |
-| hold delay cells at the top | 357 | 281 | at most 400 |
-| power on the workload | lane 32.67 mW, top 146.55 mW | lane 32.71 mW, top 146.01 mW | at most 1% above release 1.1 |
-| die area, outline, pins | as locked | unchanged | unchanged |
-| both levels | SIGNOFF PASS | SIGNOFF PASS, `--release` PASS; stricter antenna deck fails on the top | SIGNOFF PASS, `--release` PASS |
+| spare cells, lane | none | 48 groups, 624 cells, 8,361 um2, farthest logic cell 133.6 um | about 2%, every logic cell within 150 um |
+| spare cells, top | none | 69 groups, 897 cells, 12,019 um2 (the reach sets the count), farthest logic cell 140.5 um | about 2%, every logic cell within 150 um |
+| decap cells placed before detailed routing | none | lane 24,743 (294,013 um2), top 40,634 (502,634 um2) | every gap that fits one |
+| setup / hold at sign-off, lane | +0.838 / +0.181 ns | +0.621 / +0.232 ns | at least +0.100 / +0.050 |
+| setup / hold at sign-off, top | +0.200 / +0.078 ns | +0.351 / +0.069 ns | at least +0.100 / +0.050 |
+| flat setup / hold | +0.144 / +0.078 ns | +0.377 / +0.068 ns | at least +0.100 / +0.050 |
+| `clk` at the lane clock pins | 0.672 to 0.701 ns | 0.684 to 0.714 ns | at most 1.2, spread at most 0.1 |
+| top `clk` registers, mean | 2.114 ns | 2.167 ns | at most 3.0 |
+| hold delay cells at the top | 357 | 331 | at most 400 |
+| power on the workload | lane 32.67 mW, top 146.55 mW | lane 32.34 mW, top 145.12 mW | at most 1% above release 1.1 |
+| starting utilization after scan replacement | lane about 54.8% (given as 52.0%, counted before scan replacement), top 54.03% | lane 55.28% (52.45% before scan replacement), top 54.46% | lane 52%: missed; top 54% |
+| die area, outline, pin sides | as locked | unchanged | unchanged |
+| both levels | SIGNOFF PASS | lane SIGNOFF PASS, `--release` PASS; top SIGNOFF PASS, `--release` PASS on `eco-fanout-1` only | SIGNOFF PASS, `--release` PASS from one clean run |
 
-The runs on the way: `spares-1` (`runs/spares-1.rst`) found that
-decap-only filler placement cannot close every gap, that the fill after the
-ECO covered the decaps that it had put back, and that scan hops across an
-SRAM broke the SRAMs' slew and load limits. `release-3`
-(`runs/release-3.rst`, commit `2b510dc`) failed the top's sign-off on one
-net's slew and one net's antenna ratio, with 474 hold delay cells; the ECO
-now buffers such a net at its driver and puts a diode beside the pin that
-the router's check names (`runs/eco-limits-1.rst`), and the balance on the
-global routes keeps the hold margin (`runs/hold-balance-1.rst`, review P8
-to P10).
+The lane's starting utilization misses 52% when it is counted after scan
+replacement, as the top counts its own: the 2,082 scan flops are about
+30,200 um2 larger than the plain ones, and 52% on that basis needs a core
+of about 1,136,000 um2, a die over the lane's die-area goal of 1,090,000
+um2. Release 1.1's README counted the lane before scan replacement and the
+top after it.
+
+The runs on the way to the candidate: `spares-1`, `release-3`,
+`eco-limits-1`, `hold-balance-1`, `release-4` and `antenna-eco-2` for the
+spares and decaps (review P1 to P11), then `release-5` and `eco-fanout-1`.
 
 ## Release 1.1
 
@@ -67,7 +91,8 @@ checkout with an empty build folder, followed by `signoff run --release` on
 both levels. Both levels give SIGNOFF PASS, in the run and under the release
 bars; flat timing of both levels meets setup and hold at both corners in both
 modes with every bus segment; every own check of `make signoff` passes. The
-figures of both sign-off runs are in `runs/signoff.csv`. The lane is release
+figures of both sign-off runs are in the run record (`runs/signoff.csv` now
+holds those of `release-5`). The lane is release
 1.0's: its scripts are unchanged and every figure of its sign-off is equal.
 
 Release 1.1 changes the top's clock and nothing of the function: `clk` runs
@@ -116,8 +141,8 @@ levels. Both levels give SIGNOFF PASS, in the run and under the release bars;
 flat timing of both levels meets setup and hold at both corners in both
 modes with every bus segment; every own check of `make signoff` passes;
 `signoff/pending` is empty. The bus layer report (`make bus-layers`) was
-written after the run and run on its databases. The run record is `runs/release-1.rst`, and the figures of both
-sign-off runs are in `runs/signoff.csv`.
+written after the run and run on its databases. The run record is `runs/release-1.rst`, with the figures of both
+sign-off runs.
 
 The same `make signoff` from a clean checkout of the commit before the
 stricter antenna deck's diodes (`8720d55`, run `clean-1`) also gave SIGNOFF
@@ -128,7 +153,9 @@ PASS on both levels, with every figure equal to those of the runs
 
 Every figure below is from run `release-2` (release 1.1, commit `8f67298`)
 unless the row names another run; the lane's figures equal those of
-`release-1`.
+`release-1`. The lane's starting utilization misses its 52% on the basis
+that both levels now share, because 52% after scan replacement needs a die
+over the lane's die-area goal (release 1.2 candidate, above).
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
@@ -138,8 +165,8 @@ unless the row names another run; the lane's figures equal those of
 | Hold at both corners, lane | +0.181 ns over all corners (sign-off) | `release-2` |
 | Setup and hold, top | setup +0.200 ns, hold +0.078 ns, every mode and corner (sign-off; release 1.0: +0.154, +0.024) | `release-2` |
 | Flat timing across both levels | setup +0.144 ns, hold +0.078 ns, lane boundaries +1.487 / +0.372 ns; every bus segment met, no unconstrained endpoint (release 1.0: +0.232, +0.020); the release 1.2 candidate `release-4` reads +0.346 and +0.061 | `release-2`, `release-4` (`make flat-timing`) |
-| Lane starting utilization 52% | 52.0% | `lane-place-2`, floorplan check |
-| Top 3:1 outline, 54% starting utilization | 2.99:1, 54.03% (60.91% routed) | floorplan check, `make top-utilization` |
+| Starting utilization 52% in the lane and 54% at the top, both counted after scan replacement on the floorplan database | lane 55.28%: **missed** (52.45% before scan replacement; about 54.8% for release 1.1's lane, which this table gave as 52.0%, counted before it); top 54.46% (release 1.1: 54.03%) | `release-5`, `make lane-utilization top-utilization UTIL_STAGE=2_floorplan`, floorplan checks |
+| Top 3:1 outline | 2.99:1 (61.04% routed in `release-5`) | floorplan check, `make top-utilization` |
 | Outline goals (lock): lane 1,090,000 um2, top 5,850,000 um2 | lane 1,085,540 um2, top 5,849,952 um2 (sign-off `goals`) | `release-2` |
 | Channels at most 40 um | 30 um | floorplan check |
 | Cells: 17,000 per lane, 13,000 top (estimates) | 19,580 synthesized per lane, 7,213 top (sign-off `size`; the locked ceilings are 34,000 and 26,000) | `release-2` |
@@ -172,9 +199,9 @@ Closed:
   (`doc/`), with the closure findings C1 to C15 and the clock trunk review
   T1 to T7.
 - Bit-exact model (`model/`), full RTL (`rtl/`) and the self-checking bench
-  (`tb/`, ten runs). The bench passes on both levels, and coverage is 100% of
-  lines and branches (in CI). Mutants caught (sign-off): top 30 of 30 and 20
-  of 20, lane 28 of 30 and 19 of 20.
+  (`tb/`, twelve runs). The bench passes on both levels, and coverage is 100%
+  of lines and branches (in CI). Mutants caught (sign-off, `release-5`): top
+  30 of 30 and 20 of 20, lane 29 of 30 and 19 of 20.
 - Constraints for both levels and modes (`constraints/`), the flow hooks
   (`flow/`), scan replacement and eight chains ordered west to east.
 - Both levels routed to GDS and signed off from a clean checkout
@@ -193,15 +220,21 @@ Closed:
 
 - Spare groups and decap cells at both levels, with their checks
   (`scripts/check_spares.tcl`) and the table of groups in the integration
-  notes (release 1.2 candidate, `release-4`).
+  notes (release 1.2 candidate).
+- The mends of review R1 to R4 in the RTL, the bench, the SRAM pin check
+  and the floorplan checks, each new run or check seen failing on the
+  design from before the mends (release 1.2 candidate, `release-5`).
 
 Open:
 
-- Release 1.2: the candidate `release-4` passes sign-off on both levels,
-  also under the release bars, but the stricter antenna deck fails on the
-  assembled top at 266.0 (`signoff/pending`, `antenna_strict_top`,
-  `runs/release-4.rst`). The fix needs a clean run of commit `535ed2e` or
-  later. Release 1.1 is the signed-off release.
+- Release 1.2: the clean run `release-5` of commit `1e76ceb` passes on the
+  lane, also under the release bars, and fails the top's sign-off on the
+  slew at two latency SRAM data pins. The fix (commit `a23ad23`) passes on a
+  copy of that build (`eco-fanout-1`) and needs a clean `make signoff`,
+  about three hours. Release 1.1 is the signed-off release.
+- The lane's starting utilization misses 52% after scan replacement
+  (55.28%), with no taller die inside its die-area goal
+  (`signoff/pending`, `lane_starting_utilization`).
 - The top's balance after the tree works on Metal4 estimates of the trunk
   that come out 0.26 ns late, and raises some groups too far: the ttc pin
   registers come 0.32 ns after the mean (port skew 0.323 against 0.5, review
@@ -210,9 +243,18 @@ Open:
 - The stricter antenna deck still lists gates between 200 and 220, which it
   lets stand (`release-2`, see the targets table).
 - Known weaknesses: lane mutant survivors 6, 26 and 99 and top mutant 108
-  judged unobservable, not proved; counter saturation and the 24-bit event
-  wrap untested; the readout proof assumes that no SRAM capture meets a full
-  pin register, which the latency buffer's timing keeps but nothing proves.
+  judged unobservable, not proved (in `release-5` the lane's survivors are
+  26 and 99, the top catches 30 of 30 and 20 of 20); counter saturation and
+  the 24-bit event wrap untested; the readout proof assumes that no SRAM
+  capture meets a full pin register, which the latency buffer's timing keeps
+  but nothing proves.
+- The latency buffer's pin registers still take inputs from flops that a
+  reset clears at once. That a word written there at a reset is never read
+  as a valid target is argued in the specification (Memories), not tested.
+- In `reset_apb_late` every `STATUS` trial ends with the answer given before
+  the reset, so that run never reaches the `PSLVERR` ending of a read; the
+  sweeps of `reset_clk` reach it. The clock phase between `clk` and `pclk`
+  is fixed by the seed.
 
 ## Use
 
@@ -240,8 +282,10 @@ passing run), and the own checks on the final layouts: scan shift, reset
 simulation, channel latency on the RTL and on the routed netlists, TopMetal2
 spacing, utilization, clock insertion, flat timing with the bus segments,
 the stricter antenna deck and the spares' place and reach. `SIGNOFF_ARGS=--record` writes the sign-off
-figures to `runs/signoff.csv`. From a clean checkout it took 2 h 45 min on
-this machine (run `release-2`; 2 h 29 min for `release-1`).
+figures to `runs/signoff.csv`. From a clean checkout it took 3 h 13 min on
+this machine (run `release-5`; 2 h 45 min for `release-2`). Run it without
+`-j`: the flow's own make inherits the job count, and its stages then race
+each other.
 
 The views for chip integration are built from the routed results of both
 levels into `build/handoff/` by `make handoff`. Each level's folder holds its
@@ -319,11 +363,11 @@ These cover what `signoff` does not measure.
 
 | Script | Checks | Seen failing on |
 |---|---|---|
-| `scripts/check_floorplan.tcl` | lane outline, utilization, SRAM places and orientation, halos, pin sides and slot heights, supply pins, 7 chains, layers | a copy with taps A turned (`make lane-check-floorplan-bad`) |
+| `scripts/check_floorplan.tcl` | lane outline (830 x 1307.88 um), utilization before and after scan replacement, the starting figure counted on a database of scan flops only, SRAM places and orientation, halos, pin sides and slot heights, supply pins, 7 chains, layers | a copy with taps A turned, and the starting figure counted on `2_1_floorplan` (`make lane-check-floorplan-bad`) |
 | `scripts/check_lane_flow.tcl` | unconstrained endpoints, unmatched constraints, legal placement, connected supplies | the first lane SDC, which left `rst_n` unconstrained (`runs/lane-place-1.rst`) |
-| `scripts/check_top_floorplan.tcl` | top outline, lanes and channels, SRAM orientation, keep-outs, pin sides, 8 chains | the 2.78:1 outline of the TAPS 7 lane (`runs/top-place-1.rst`) |
+| `scripts/check_top_floorplan.tcl` | top outline, lanes and channels, SRAM orientation, keep-outs, pin sides, the starting utilization counted on a database of scan flops only, 8 chains | the 2.78:1 outline of the TAPS 7 lane (`runs/top-place-1.rst`); the top's `2_1_floorplan` of `release-5` (2225 flops without scan, `runs/release-5.rst`) |
 | `scripts/check_top_floorplan.tcl` (chains) | every chain runs west to east: no step back west of more than half a lane pitch (429.8 um) at the place stage | a copy with chain 0's west-strip segment behind lane 2 (`make top-check-floorplan-bad`) |
-| `scripts/check_sram_pins.tcl` | every SRAM pin register free of asynchronous reset | a copy with one such reset reconnected (`make check-sram-pins-bad`) |
+| `scripts/check_sram_pins.tcl` | every SRAM pin register free of asynchronous reset, and every flop in the fan-in of its D input and of its clock gates too; at the top the latency buffer's fan-in is listed, not judged (specification, Memories) | a copy with one such reset reconnected, and one with a reset on a flop of that fan-in (`make check-sram-pins-bad`); the lane netlist of `9e4c9fd`, from before the mend (1342 misses) |
 | `scripts/scan_shift_sim.sh` | a pattern through every scan chain of the placed lane and top, every SRAM `A_MEN` low in shift | a copy with two scan inputs swapped (`make scan-sim-bad`) |
 | `scripts/reset_xcheck.sh` | no control output unknown after reset (Icarus, four-state) | a run without reset (`make reset-xcheck-bad`) |
 | `tests/readout_equivalence/` | framer and readout equal in every cycle at every port to their copies from before the registered read select (sby, k-induction and a 10-cycle bound, Yices) | a copy with the overwrite check's other-epoch term inverted (bounded run) and one whose entries miss the epoch step at the 0x1ff wrap (induction) (`make readout-equivalence-bad`) |
