@@ -553,8 +553,8 @@ parentheses.
        bars (+0.838, +0.181 ns)
      - ``release-5`` (``release-2``)
    * - Top sign-off, DRC and LVS included
-     - SIGNOFF PASS, setup +0.351 ns, hold +0.069 ns, port skew 0.251 ns
-       (``clk``); PASS under the release bars (+0.200, +0.078, 0.323 ns)
+     - SIGNOFF PASS under the release bars, setup +0.351 ns, hold +0.069
+       ns, port skew 0.251 ns (``clk``) (+0.200, +0.078, 0.323 ns)
      - ``eco-fanout-1`` (``release-2``)
    * - Flat timing of both levels
      - FLAT PASS, setup +0.377 ns, hold +0.068 ns, no unconstrained

@@ -34,8 +34,8 @@ cells in grey, macros in green.
      - ``eco-fanout-1``
    * - sign-off
      - SIGNOFF FAIL (``electrical``)
-     - SIGNOFF PASS (30 passed; ``record`` failed against the committed
-       figures of ``release-4``, see below); ``--release``: SIGNOFF PASS
+     - SIGNOFF FAIL on ``record`` alone (30 passed), against the committed
+       figures of ``release-4`` (see below); ``--release``: SIGNOFF PASS
        (31 passed)
    * - worst slew at the slow corner
      - 1.097 ns at bank 1 ``A_DIN[36]`` (at most 0.595)

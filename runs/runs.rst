@@ -390,7 +390,7 @@ tree, so it is left out of placement rows. Area is the die.
      - 1.086 / 5.850
    * - ``eco-fanout-1``
      - top
-     - ``release-5``'s build with the ECO of ``a23ad23`` (the repair's added buffers are buf_8), ECO to GDS; SIGNOFF PASS, also ``--release``; every own check of ``make signoff`` passes, the stricter antenna deck lists no gate over 200 (a copy, not a clean run)
+     - ``release-5``'s build with the ECO of ``a23ad23`` (the repair's added buffers are buf_8), ECO to GDS; ``--release`` SIGNOFF PASS (the plain run failed only ``record``, against ``release-4``'s figures); every own check of ``make signoff`` passes, the stricter antenna deck lists no gate over 200 (a copy, not a clean run)
      - +0.351 (sign-off), +0.377 (flat)
      - 0
      - +0.069 (sign-off), +0.068 (flat)

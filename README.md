@@ -51,8 +51,8 @@ sign-off on the slew at two latency SRAM data pins (1.10 ns, at most 0.60):
 the ECO's fanout repair split their net with a `buf_1` that it sized
 without wire. Since commit `a23ad23` every buffer that the ECO's repair adds
 is a `buf_8`. On a copy of `release-5`'s build with that ECO
-(`runs/eco-fanout-1.rst`) the top gives SIGNOFF PASS, also under the
-release bars, and every own check of `make signoff` passes on it. Release
+(`runs/eco-fanout-1.rst`) the top gives SIGNOFF PASS under the release
+bars, and every own check of `make signoff` passes on it. Release
 1.2 needs a clean `make signoff` of that commit. Until then release 1.1
 stays the signed-off release.
 
@@ -70,7 +70,7 @@ stays the signed-off release.
 | power on the workload | lane 32.67 mW, top 146.55 mW | lane 32.34 mW, top 145.12 mW | at most 1% above release 1.1 |
 | starting utilization after scan replacement | lane about 54.8% (given as 52.0%, counted before scan replacement), top 54.03% | lane 55.28% (52.45% before scan replacement), top 54.46% | lane 52%: missed; top 54% |
 | die area, outline, pin sides | as locked | unchanged | unchanged |
-| both levels | SIGNOFF PASS | lane SIGNOFF PASS, `--release` PASS; top SIGNOFF PASS, `--release` PASS on `eco-fanout-1` only | SIGNOFF PASS, `--release` PASS from one clean run |
+| both levels | SIGNOFF PASS | lane SIGNOFF PASS, `--release` PASS; top `--release` PASS on `eco-fanout-1` only (its plain run failed only `record`, against `release-4`'s figures) | SIGNOFF PASS, `--release` PASS from one clean run |
 
 The lane's starting utilization misses 52% when it is counted after scan
 replacement, as the top counts its own: the 2,082 scan flops are about
