@@ -612,7 +612,8 @@ Resets, flags and utilization
 
 Four faults were found in release 1.1's RTL and flow by reading them against
 the specification and the interface, and by bench trials on the RTL. R1 to
-R3 change the function; R4 changes how a target is counted.
+R3 change the function; R4 changes how a target is counted. R5 was found
+in the first layout with those mends, by sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -634,7 +635,7 @@ R3 change the function; R4 changes how a target is counted.
        lock.
      - Bench ``strobe_restart``, and the bench's rule for bit 61, which
        counts the strobe errors; both fail on the RTL of ``9e4c9fd`` and
-       pass in ``release-5``
+       pass in ``release-5`` and ``release-6``
    * - R2
      - A ``clk`` reset while the acknowledge crossed into ``pclk`` ended a
        read of ``STATUS`` with ``PSLVERR`` 0 and ``PRDATA`` 0, and a refused
@@ -644,7 +645,7 @@ R3 change the function; R4 changes how a target is counted.
      - serious
      - The response flops have no reset.
      - Bench ``reset_apb_late``: 12 of 30 trials of each access fail on the
-       RTL of ``9e4c9fd``, none in ``release-5``
+       RTL of ``9e4c9fd``, none in ``release-5`` and ``release-6``
    * - R3
      - A ``clk`` reset just before the edge that takes a coefficient command
        could write a wrong word of a lane SRAM. The pin registers have no
@@ -659,7 +660,7 @@ R3 change the function; R4 changes how a target is counted.
      - ``check_sram_pins.tcl`` traces each pin register's D input and clock
        gate enable to its flops (``make lane-check-sram-pins``, bad case in
        ``make check-sram-pins-bad``): 1342 misses on the lane netlist of
-       ``9e4c9fd``, none in ``release-5``
+       ``9e4c9fd``, none in ``release-5`` and ``release-6``
    * - R4
      - The lane's starting utilization was counted before scan replacement,
        the top's after it.
@@ -669,5 +670,19 @@ R3 change the function; R4 changes how a target is counted.
        lists the miss. The lane keeps its released outline, which sets the
        top's outline and pins.
      - Both floorplan checks fail on a database with flops without scan
-       (``make lane-check-floorplan-bad``); ``release-5``: lane 55.28%, top
+       (``make lane-check-floorplan-bad``); ``release-6``: lane 55.28%, top
        54.46%
+   * - R5
+     - In the top of ``release-5``, the first layout with R1 to R4, the
+       global router's antenna repair put five diodes on the net of write
+       data bit 36 to latency banks 1 and 2, which took its fanout to 9
+       (at most 8). The ECO's ``repair_design`` split the net with a
+       ``sg13g2_buf_1``, sized before the new net had wire; after routing
+       the two SRAM pins had 1.10 ns of slew (at most 0.60), and sign-off
+       ``electrical`` failed.
+     - serious
+     - Every buffer that the ECO's repair adds is ``sg13g2_buf_8``
+       (``flow/top/eco.tcl``).
+     - Sign-off ``electrical`` on the top: fails in ``release-5``, passes
+       in ``eco-fanout-1`` (a copy of that build with the fix) and in
+       ``release-6``

@@ -14,10 +14,8 @@ pins are TopMetal2 lines across the whole block. Ports and registers are
 specified in the interface document, and the data flow and resets in the
 specification.
 
-Release 1.2 is not signed off yet. Its candidate, commit ``a23ad23``, was
-built by run ``release-5`` (commit ``1e76ceb``, whose top failed sign-off on
-two pins' slew) and ``eco-fanout-1`` (that top with the fixed ECO, on a copy
-of the build). It adds spare groups and decap cells at both levels and mends
+Release 1.2 is run ``release-6`` (commit ``0575947``), signed off on both
+levels. It adds spare groups and decap cells at both levels and mends
 three faults of the function (review R1 to R3): targets before a strobe fault
 are flagged invalid, an APB access that a ``clk`` reset meets near its end
 returns the answer given before the reset or ``PSLVERR``, and a ``clk`` reset
@@ -27,8 +25,7 @@ abstracts of this build give the pin positions. ``clk`` must now run while
 ``rst_n`` is low (Resets). Release 1.1 is run ``release-2`` (commit
 ``8f67298``), which changed the top's clock tree, and release 1.0 is run
 ``release-1`` (commit ``ab8fd33``). The layout figures below name the run that
-measured them; the sign-off figures of the candidate are in the status table
-at the end. Positions are in um from the block's south-west corner.
+measured them; the sign-off figures are in the status table at the end. Positions are in um from the block's south-west corner.
 
 Pins
 ----
@@ -228,10 +225,8 @@ sites or more. A chip-level ECO that legalizes new cells into a level must
 take them out first and put them back only where no signal wire runs on their
 Metal1.
 
-The tables below list the groups of the final layouts of the release 1.2
-candidate: the lane of run ``release-5`` and the top of ``eco-fanout-1``
-(``make spare-table``). Release 1.2 is not signed off yet
-(``runs/release-5.rst``).
+The tables below list the groups of the final layouts of release 1.2, run
+``release-6`` (``make spare-table``).
 
 .. include:: spare_groups.rst
 
@@ -482,11 +477,11 @@ Outlines and layers
      - 30 um channels between the lanes hold only the straight hops and tie
        cells. The north band above the lanes is 52.9 um.
    * - Starting utilization, after scan replacement
-     - 55.28% (``release-5``; 52.45% before scan replacement, target 52%)
-     - 54.46% (``release-5``)
+     - 55.28% (``release-6``; 52.45% before scan replacement, target 52%)
+     - 54.46% (``release-6``)
    * - Routed utilization
-     - 65.91% (``release-5``)
-     - 61.04% (``release-5``)
+     - 65.91% (``release-6``)
+     - 61.04% (``release-6``)
 
 Utilization is measured as the specification (Floorplan) defines it, on
 the floorplan database after scan replacement, the same for both levels.
@@ -537,10 +532,9 @@ The views have these limits:
 Sign-off status
 ---------------
 
-The figures of the release 1.2 candidate come from the lane of ``release-5``
-and the top of ``eco-fanout-1``, a copy of that build with the fixed ECO;
-release 1.2 needs a clean run of its commit. Release 1.1's figures are in
-parentheses.
+The figures of release 1.2 come from run ``release-6``, a ``make signoff``
+from a clean checkout followed by ``signoff run --release`` on both levels.
+Release 1.1's figures are in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -549,37 +543,33 @@ parentheses.
      - Result
      - Run
    * - Lane sign-off, DRC and LVS included
-     - SIGNOFF PASS, setup +0.621 ns, hold +0.232 ns; PASS under the release
-       bars (+0.838, +0.181 ns)
-     - ``release-5`` (``release-2``)
+     - SIGNOFF PASS, also under the release bars, setup +0.621 ns, hold
+       +0.232 ns (+0.838, +0.181 ns)
+     - ``release-6`` (``release-2``)
    * - Top sign-off, DRC and LVS included
-     - SIGNOFF PASS under the release bars, setup +0.351 ns, hold +0.069
-       ns, port skew 0.251 ns (``clk``) (+0.200, +0.078, 0.323 ns)
-     - ``eco-fanout-1`` (``release-2``)
+     - SIGNOFF PASS, also under the release bars, setup +0.351 ns, hold
+       +0.069 ns, port skew 0.251 ns (``clk``) (+0.200, +0.078, 0.323 ns)
+     - ``release-6`` (``release-2``)
    * - Flat timing of both levels
      - FLAT PASS, setup +0.377 ns, hold +0.068 ns, no unconstrained
        endpoint (+0.144, +0.078 ns)
-     - ``eco-fanout-1`` (``release-2``)
+     - ``release-6`` (``release-2``)
    * - Scan shift simulation
      - 7 and 8 chains, 0 mismatches
-     - ``release-5``, placed
+     - ``release-6``, placed
    * - TopMetal2 spacing
      - 0 violations
-     - ``eco-fanout-1``
+     - ``release-6``
    * - Stricter antenna deck (220 may stand)
      - no gate shape over 200 on either level (release 1.1: lane 218.4 and
        200.6, top 213.1 and 200.0)
-     - ``eco-fanout-1``
+     - ``release-6``
    * - Channel latency
      - 18 cycles for every channel, spread 0, on the RTL and on the routed
        netlists
-     - ``eco-fanout-1`` (``make latency-report``, ``make latency-gate``)
+     - ``release-6`` (``make latency-report``, ``make latency-gate``)
 
 Open items:
 
-* Release 1.2 is not signed off: its commit needs a clean ``make signoff``
-  (``runs/eco-fanout-1.rst``).
 * The lane's starting utilization, counted after scan replacement, is
   55.28% against 52%, with no taller die inside its die-area goal.
-* In release 1.1 the stricter antenna deck listed gates between 200 and 220,
-  two in each level (``release-2``); the candidate has none over 200.

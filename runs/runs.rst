@@ -397,3 +397,12 @@ tree, so it is left out of placement rows. Area is the die.
      - 0
      - 0 (sign-off ``drc``)
      - 5.850
+   * - ``release-6``
+     - both
+     - ``make signoff`` from a clean checkout of ``0575947`` (release 1.2: the mends of review R1 to R4 and the ECO's buf_8 buffers); SIGNOFF PASS on both levels, also ``--release``; every own check passes, the stricter antenna deck lists no gate over 200
+     - lane +0.621, top +0.351 (sign-off), +0.377 (flat)
+     - 0
+     - lane +0.232, top +0.069 (sign-off), +0.068 (flat)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 1.086 / 5.850

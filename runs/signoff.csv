@@ -23,7 +23,7 @@ vattern_top,bench_latency_max_cycles,18
 vattern_top,bench_latency_spread_cycles,0
 vattern_top,bench_workload_end_ns,198981
 vattern_top,bench_workload_start_ns,106594
-vattern_top,cell_area_um2,266889
+vattern_top,cell_area_um2,266938
 vattern_top,core_area_um2,5.63698e+06
 vattern_top,die_area_um2,5.84995e+06
 vattern_top,excepted_endpoints,676
@@ -31,8 +31,8 @@ vattern_top,exceptions,13
 vattern_top,hold_slack_ns,0.068452
 vattern_top,max_delays_ns,8
 vattern_top,period_ns,8.316
-vattern_top,power_mw,145.114
-vattern_top,setup_slack_ns,0.356169
+vattern_top,power_mw,145.117
+vattern_top,setup_slack_ns,0.350616
 vattern_top,synth_cells,7140
 vattern_top,timed_endpoints,14085
-vattern_top,wire_length_um,1.02877e+06
+vattern_top,wire_length_um,1.02879e+06

@@ -16,7 +16,15 @@ The assembled block after routing (run `release-2`, release 1.1): the west
 strip, the four lanes, the clock trunk along the north band, and the east
 region with the three latency SRAMs turned and their pin channels.
 
-## Release 1.2 candidate (not signed off)
+## Release 1.2
+
+Release 1.2 is commit `0575947`, built by run `release-6`
+(`runs/release-6.rst`): `make -k signoff SIGNOFF_ARGS=--record` from a clean
+checkout with an empty build folder, followed by `signoff run --release` on
+both levels. Both levels give SIGNOFF PASS, in the run and under the release
+bars; flat timing of both levels meets setup and hold at both corners in both
+modes with every bus segment; every own check of `make signoff` passes. The
+figures of both sign-off runs are in `runs/signoff.csv`.
 
 Release 1.2 adds spare groups for metal-only fixes and decap cells at both
 levels (the specification's Spare and decap cells, review P1 to P11), and
@@ -39,24 +47,15 @@ mends three faults of the function and one of counting (review R1 to R4):
 
 `clk` must now run while `rst_n` is low, because the lane registers above
 clear through D (integration notes, Resets). The ports, outlines and pin
-sides are release 1.1's. The bench has two new runs, `strobe_restart` and
-`reset_apb_late`, and its rule for header bit 61 counts strobe errors. Each
-new run or check fails on the RTL or netlist from before the mends and
-passes after them (`runs/release-5.rst`).
+sides are release 1.1's; both levels were laid out again, so pin positions
+come from this release's abstracts. The bench has two new runs,
+`strobe_restart` and `reset_apb_late`, and its rule for header bit 61 counts
+strobe errors. Each new run or check fails on the RTL or netlist from before
+the mends and passes after them (`runs/release-5.rst`). The top's ECO gives
+every buffer that its repair adds `sg13g2_buf_8`, since the repair sizes
+them before the new nets have wire (`runs/release-5.rst`, Cause).
 
-The latest clean run, `release-5` (`runs/release-5.rst`), is `make -k
-signoff SIGNOFF_ARGS=--record` from a clean checkout of commit `1e76ceb`.
-The lane gives SIGNOFF PASS, also under the release bars. The top fails
-sign-off on the slew at two latency SRAM data pins (1.10 ns, at most 0.60):
-the ECO's fanout repair split their net with a `buf_1` that it sized
-without wire. Since commit `a23ad23` every buffer that the ECO's repair adds
-is a `buf_8`. On a copy of `release-5`'s build with that ECO
-(`runs/eco-fanout-1.rst`) the top gives SIGNOFF PASS under the release
-bars, and every own check of `make signoff` passes on it. Release
-1.2 needs a clean `make signoff` of that commit. Until then release 1.1
-stays the signed-off release.
-
-| Figure (slow corner, sign-off RC) | Release 1.1 (`release-2`) | Candidate (lane `release-5`, top `eco-fanout-1`) | Target |
+| Figure (slow corner, sign-off RC) | Release 1.1 (`release-2`) | Release 1.2 (`release-6`) | Target |
 |---|---|---|---|
 | spare cells, lane | none | 48 groups, 624 cells, 8,361 um2, farthest logic cell 133.6 um | about 2%, every logic cell within 150 um |
 | spare cells, top | none | 69 groups, 897 cells, 12,019 um2 (the reach sets the count), farthest logic cell 140.5 um | about 2%, every logic cell within 150 um |
@@ -66,11 +65,12 @@ stays the signed-off release.
 | flat setup / hold | +0.144 / +0.078 ns | +0.377 / +0.068 ns | at least +0.100 / +0.050 |
 | `clk` at the lane clock pins | 0.672 to 0.701 ns | 0.684 to 0.714 ns | at most 1.2, spread at most 0.1 |
 | top `clk` registers, mean | 2.114 ns | 2.167 ns | at most 3.0 |
+| skew at the top's `clk` port registers (sign-off) | 0.323 ns | 0.251 ns | at most 0.5 |
 | hold delay cells at the top | 357 | 331 | at most 400 |
 | power on the workload | lane 32.67 mW, top 146.55 mW | lane 32.34 mW, top 145.12 mW | at most 1% above release 1.1 |
 | starting utilization after scan replacement | lane about 54.8% (given as 52.0%, counted before scan replacement), top 54.03% | lane 55.28% (52.45% before scan replacement), top 54.46% | lane 52%: missed; top 54% |
 | die area, outline, pin sides | as locked | unchanged | unchanged |
-| both levels | SIGNOFF PASS | lane SIGNOFF PASS, `--release` PASS; top `--release` PASS on `eco-fanout-1` only (its plain run failed only `record`, against `release-4`'s figures) | SIGNOFF PASS, `--release` PASS from one clean run |
+| both levels | SIGNOFF PASS | SIGNOFF PASS, also under the release bars | SIGNOFF PASS, `--release` PASS from one clean run |
 
 The lane's starting utilization misses 52% when it is counted after scan
 replacement, as the top counts its own: the 2,082 scan flops are about
@@ -79,9 +79,10 @@ of about 1,136,000 um2, a die over the lane's die-area goal of 1,090,000
 um2. Release 1.1's README counted the lane before scan replacement and the
 top after it.
 
-The runs on the way to the candidate: `spares-1`, `release-3`,
-`eco-limits-1`, `hold-balance-1`, `release-4` and `antenna-eco-2` for the
-spares and decaps (review P1 to P11), then `release-5` and `eco-fanout-1`.
+The runs on the way: `spares-1`, `release-3`, `eco-limits-1`,
+`hold-balance-1`, `release-4` and `antenna-eco-2` for the spares and decaps
+(review P1 to P11), then `release-5` and `eco-fanout-1` for the mends and the
+ECO's buffers.
 
 ## Release 1.1
 
@@ -92,7 +93,7 @@ both levels. Both levels give SIGNOFF PASS, in the run and under the release
 bars; flat timing of both levels meets setup and hold at both corners in both
 modes with every bus segment; every own check of `make signoff` passes. The
 figures of both sign-off runs are in the run record (`runs/signoff.csv` now
-holds those of `release-5`). The lane is release
+holds those of `release-6`, release 1.2). The lane is release
 1.0's: its scripts are unchanged and every figure of its sign-off is equal.
 
 Release 1.1 changes the top's clock and nothing of the function: `clk` runs
@@ -114,7 +115,7 @@ taps. The thread count of every run is set once, in the Makefile.
 
 In release 1.1 flat setup missed its target and was listed in
 `signoff/pending` under `flat_setup` with its cause and three attempts; the
-release 1.2 candidate `release-4` meets it (+0.346 ns), and the row is
+release 1.2 meets it (+0.377 ns in `release-6`), and the row is
 removed. In release 1.1 every flat path under
 +0.232 ns runs from `ro_ready` into the readout. Its input budget counts in
 flat timing from a lane register whose late clock arrival lies 0.26 ns
@@ -151,31 +152,30 @@ PASS on both levels, with every figure equal to those of the runs
 
 ## Targets and results
 
-Every figure below is from run `release-2` (release 1.1, commit `8f67298`)
-unless the row names another run; the lane's figures equal those of
-`release-1`. The lane's starting utilization misses its 52% on the basis
-that both levels now share, because 52% after scan replacement needs a die
-over the lane's die-area goal (release 1.2 candidate, above).
+Every figure below is from run `release-6` (release 1.2, commit `0575947`)
+unless the row names another run. The lane's starting utilization misses
+its 52% on the basis that both levels now share, because 52% after scan
+replacement needs a die over the lane's die-area goal (Release 1.2, above).
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
 | 12 energies per crossing, 4.0 per cycle | 4.0 | bench `workload` (sign-off `bench`) |
 | Latency at most 27 cycles, equal for all 12 channels | 18 cycles for each channel, spread 0, on the RTL and on the routed netlists (the lane's under each of the four instances) | `make latency-report`, `make latency-gate` |
-| Setup at 8.316 ns, slow corner, lane | +0.838 ns (sign-off, extracted) | `release-2` |
-| Hold at both corners, lane | +0.181 ns over all corners (sign-off) | `release-2` |
-| Setup and hold, top | setup +0.200 ns, hold +0.078 ns, every mode and corner (sign-off; release 1.0: +0.154, +0.024) | `release-2` |
-| Flat timing across both levels | setup +0.144 ns, hold +0.078 ns, lane boundaries +1.487 / +0.372 ns; every bus segment met, no unconstrained endpoint (release 1.0: +0.232, +0.020); the release 1.2 candidate `release-4` reads +0.346 and +0.061 | `release-2`, `release-4` (`make flat-timing`) |
-| Starting utilization 52% in the lane and 54% at the top, both counted after scan replacement on the floorplan database | lane 55.28%: **missed** (52.45% before scan replacement; about 54.8% for release 1.1's lane, which this table gave as 52.0%, counted before it); top 54.46% (release 1.1: 54.03%) | `release-5`, `make lane-utilization top-utilization UTIL_STAGE=2_floorplan`, floorplan checks |
-| Top 3:1 outline | 2.99:1 (61.04% routed in `release-5`) | floorplan check, `make top-utilization` |
-| Outline goals (lock): lane 1,090,000 um2, top 5,850,000 um2 | lane 1,085,540 um2, top 5,849,952 um2 (sign-off `goals`) | `release-2` |
+| Setup at 8.316 ns, slow corner, lane | +0.621 ns (sign-off, extracted; release 1.1: +0.838) | `release-6` |
+| Hold at both corners, lane | +0.232 ns over all corners (sign-off; release 1.1: +0.181) | `release-6` |
+| Setup and hold, top | setup +0.351 ns, hold +0.069 ns, every mode and corner (sign-off; release 1.1: +0.200, +0.078) | `release-6` |
+| Flat timing across both levels | setup +0.377 ns, hold +0.068 ns, lane boundaries +0.756 / +0.412 ns; every bus segment met, no unconstrained endpoint (release 1.1: +0.144, +0.078) | `release-6` (`make flat-timing`) |
+| Starting utilization 52% in the lane and 54% at the top, both counted after scan replacement on the floorplan database | lane 55.28%: **missed** (52.45% before scan replacement; about 54.8% for release 1.1's lane, which this table gave as 52.0%, counted before it); top 54.46% (release 1.1: 54.03%) | `release-6`, `make lane-utilization top-utilization UTIL_STAGE=2_floorplan`, floorplan checks |
+| Top 3:1 outline | 2.99:1 (61.04% routed) | floorplan check, `make top-utilization` |
+| Outline goals (lock): lane 1,090,000 um2, top 5,850,000 um2 | lane 1,085,540 um2, top 5,849,952 um2 (sign-off `goals`) | `release-6` |
 | Channels at most 40 um | 30 um | floorplan check |
-| Cells: 17,000 per lane, 13,000 top (estimates) | 19,580 synthesized per lane, 7,213 top (sign-off `size`; the locked ceilings are 34,000 and 26,000) | `release-2` |
-| Static IR drop 3% (1.5% per level) | lane 0.09%, top 0.08% (sign-off; release 1.0: top 0.17%) | `release-2` |
-| Clock insertion and skew, slow corner | lane 1.513 to 1.699 ns (skew 0.186); top `clk` registers 2.033 to 2.437 ns (mean 2.114, skew 0.403), port registers within 0.323 ns of their mean against 0.5 (sign-off); lane clock pins 0.672 to 0.701 ns (release 1.0: registers mean 3.711, port 0.215, lane pins 2.210 to 2.486) | `make lane-clock-insertion top-clock-insertion`, `release-2` |
-| Clock slew (sign-off limit 150 ps at typical) | top 45.7 ps (release 1.0: 49.7) | `release-2` |
-| TopMetal2 spacing (TM2.bR) | no violation on the routed top's GDS (no wide line; closest long lines 5.000 um apart) | `make tm2-spacing-top`, `release-2` |
-| Antenna ratio with diffusion counted only below the metal judged (stricter deck; 220 may stand) | none over 220: lane 218.4 and 200.6; assembled block adds 213.1 and 200.0 (release 1.0: 203.8, 203.0 and 200.1; `top-route-7` had 242.9 and 241.0 before the diodes) | `make antenna-strict-lane antenna-strict-top`, `release-2` |
-| GDS of lane, top and assembled block | all three: lane, top alone (`make top-only-gds`), assembled block | `release-2` |
+| Cells: 17,000 per lane, 13,000 top (estimates) | 20,154 synthesized per lane, 7,140 top; without buffers and ties 19,075 and 6,667 against the 34,000 and 26,000 planned (sign-off `size`) | `release-6` |
+| Static IR drop 3% (1.5% per level) | lane 0.13%, top 0.07% (sign-off) | `release-6` |
+| Clock insertion and skew, slow corner | lane 1.591 to 1.846 ns (skew 0.256); top `clk` registers 2.042 to 2.418 ns (mean 2.167, skew 0.376), port registers within 0.251 ns of their mean against 0.5 (sign-off); lane clock pins 0.684 to 0.714 ns (release 1.1: lane pins 0.672 to 0.701, registers mean 2.114, port 0.323) | `make lane-clock-insertion top-clock-insertion`, `release-6` |
+| Clock slew (sign-off limit 150 ps at typical) | lane 64.8 ps, top 44.3 ps | `release-6` |
+| TopMetal2 spacing (TM2.bR) | no violation on the routed top's GDS (no wide line; closest long lines 5.000 um apart) | `make tm2-spacing-top`, `release-6` |
+| Antenna ratio with diffusion counted only below the metal judged (stricter deck; 220 may stand) | no gate shape over 200 on either level (release 1.1: lane 218.4 and 200.6, assembled block adds 213.1 and 200.0) | `make antenna-strict-lane antenna-strict-top`, `release-6` |
+| GDS of lane, top and assembled block | all three: lane, top alone (`make top-only-gds`), assembled block | `release-6` |
 
 The top synthesizes to far fewer cells than the requirements' estimate of
 13,000: the energies waiting for readout and the readout's frame data live
@@ -200,12 +200,13 @@ Closed:
   T1 to T7.
 - Bit-exact model (`model/`), full RTL (`rtl/`) and the self-checking bench
   (`tb/`, twelve runs). The bench passes on both levels, and coverage is 100%
-  of lines and branches (in CI). Mutants caught (sign-off, `release-5`): top
+  of lines and branches (in CI). Mutants caught (sign-off, `release-6`): top
   30 of 30 and 20 of 20, lane 29 of 30 and 19 of 20.
 - Constraints for both levels and modes (`constraints/`), the flow hooks
   (`flow/`), scan replacement and eight chains ordered west to east.
 - Both levels routed to GDS and signed off from a clean checkout
-  (`release-2`, release 1.1; `release-1`, release 1.0), with the top's own
+  (`release-6`, release 1.2; `release-2`, release 1.1; `release-1`, release
+  1.0), with the top's own
   GDS, the assembled block and the hand-off views of both levels
   (`make handoff`).
 - The top's clock trunk (release 1.1): `clk` at the lane pins 0.672 to 0.701
@@ -213,37 +214,36 @@ Closed:
   lower power than release 1.0 (`release-2`).
 - The stricter antenna deck: diodes beside the SRAM pins that it flagged
   (a lane stage after routing and the top's ECO; run `antenna-eco-1`), and
-  the deck as an own check in `make signoff`.
+  the deck as an own check in `make signoff`. In release 1.2 it lists no
+  gate shape over 200 on either level (`release-6`).
 - Channel latency on the routed netlists (`make latency-gate`).
 - The two unexplained figures of `release-1` (review C12, C13), fixed in the
   flow of release 1.1.
 
 - Spare groups and decap cells at both levels, with their checks
   (`scripts/check_spares.tcl`) and the table of groups in the integration
-  notes (release 1.2 candidate).
+  notes (release 1.2, `release-6`).
 - The mends of review R1 to R4 in the RTL, the bench, the SRAM pin check
   and the floorplan checks, each new run or check seen failing on the
-  design from before the mends (release 1.2 candidate, `release-5`).
+  design from before the mends (`release-5`), signed off in release 1.2
+  (`release-6`).
+- The top's ECO gives every buffer that its repair adds `sg13g2_buf_8`
+  (`runs/release-5.rst`, Cause).
 
 Open:
 
-- Release 1.2: the clean run `release-5` of commit `1e76ceb` passes on the
-  lane, also under the release bars, and fails the top's sign-off on the
-  slew at two latency SRAM data pins. The fix (commit `a23ad23`) passes on a
-  copy of that build (`eco-fanout-1`) and needs a clean `make signoff`,
-  about three hours. Release 1.1 is the signed-off release.
 - The lane's starting utilization misses 52% after scan replacement
   (55.28%), with no taller die inside its die-area goal
   (`signoff/pending`, `lane_starting_utilization`).
 - The top's balance after the tree works on Metal4 estimates of the trunk
-  that come out 0.26 ns late, and raises some groups too far: the ttc pin
-  registers come 0.32 ns after the mean (port skew 0.323 against 0.5, review
-  T5). Estimating the trunk on Metal5's figures stopped the global-route
-  stage on EST-0104 (`runs/top-route-8.rst`).
-- The stricter antenna deck still lists gates between 200 and 220, which it
-  lets stand (`release-2`, see the targets table).
+  that come out 0.26 ns late, and raises some groups too far (review T5): in
+  release 1.1 the ttc pin registers came 0.32 ns after the mean (port skew
+  0.323 against 0.5); in release 1.2 the port skew is 0.251 ns
+  (`u_capture.ecr_pin`, `release-6`). Estimating the trunk on Metal5's
+  figures stopped the global-route stage on EST-0104
+  (`runs/top-route-8.rst`).
 - Known weaknesses: lane mutant survivors 6, 26 and 99 and top mutant 108
-  judged unobservable, not proved (in `release-5` the lane's survivors are
+  judged unobservable, not proved (in `release-6` the lane's survivors are
   26 and 99, the top catches 30 of 30 and 20 of 20); counter saturation and
   the 24-bit event wrap untested; the readout proof assumes that no SRAM
   capture meets a full pin register, which the latency buffer's timing keeps
@@ -282,8 +282,9 @@ passing run), and the own checks on the final layouts: scan shift, reset
 simulation, channel latency on the RTL and on the routed netlists, TopMetal2
 spacing, utilization, clock insertion, flat timing with the bus segments,
 the stricter antenna deck and the spares' place and reach. `SIGNOFF_ARGS=--record` writes the sign-off
-figures to `runs/signoff.csv`. From a clean checkout it took 3 h 13 min on
-this machine (run `release-5`; 2 h 45 min for `release-2`). Run it without
+figures to `runs/signoff.csv`. From a clean checkout it took 3 h 06 min on
+this machine (run `release-6`; 3 h 13 min for `release-5`, 2 h 45 min for
+`release-2`). Run it without
 `-j`: the flow's own make inherits the job count, and its stages then race
 each other.
 
